@@ -64,7 +64,7 @@ include tools/tools.mk
 -include flow/eco.mk
 -include tb/bench.mk
 -include model/model.mk
--include eco/eco.mk
+-include $(sort $(wildcard eco/*.mk))
 -include checks/checks.mk
 -include checks/scan.mk
 

@@ -97,6 +97,25 @@ check-clock-insertion-case:
 	done
 	@echo "clock insertion caught every case"
 
+# Lane stages for revision B
+# Setup slack at SS of each lane's first two stages, read with the
+# partitions' timing views as sign-off reads them. It is a report, not a
+# check, and stops when a register group or path is missing.
+LANE_STAGES_REPORT := $(CHECKS_BUILD)/lane_stages.tsv
+$(LANE_STAGES_REPORT): $(FINAL_NETLIST_flim_top) $(FINAL_SPEF_flim_top) $(PARTITION_LIB_SS) \
+  constraints/flim_top.func.sdc checks/lane_stages.tcl
+	@mkdir -p $(@D)
+	LANE_LIBS='$(LIBS_SS) $(SRAM_LIB) $(PARTITION_LIB_SS)' LANE_NETLIST=$(FINAL_NETLIST_flim_top) \
+	LANE_SPEF=$(FINAL_SPEF_flim_top) LANE_SDC=constraints/flim_top.func.sdc LANE_OUT=$@.new \
+	  $(STA) -no_init -no_splash -threads 1 -exit checks/lane_stages.tcl > $(@D)/lane_stages.log 2>&1 \
+	  || { tail -20 $(@D)/lane_stages.log; exit 1; }
+	@grep -qx finished $(@D)/lane_stages.log || { tail -20 $(@D)/lane_stages.log; exit 1; }
+	@mv $@.new $@
+
+.PHONY: report-lane-stages
+report-lane-stages: $(LANE_STAGES_REPORT)
+	@cat $<
+
 # All checks
 # Full sign-off runs them with their cases. The sign-off command itself runs
 # as before.

@@ -37,7 +37,10 @@ foreach port [concat [get_ports evt_valid*] [get_ports evt_data*] [get_ports evt
 set core_box [$block getCoreArea]
 # A lane net that also runs down to the strip's event counter, 140 um
 # away, gets a stronger buffer than one that only reaches its partition.
-set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
+# The lane inputs' setup at SS into the partitions is the top's tightest, so
+# the plain lanes get the fast BUFx4f, which is 10 ps quicker there than
+# BUFx4 and 5 ps quicker at FF, where the lanes' hold has that to spare.
+set buffer_master [$db findMaster BUFx4f_ASAP7_75t_R]
 set strong_master [$db findMaster BUFx12f_ASAP7_75t_R]
 set site [expr {round($site_width * $dbu)}]
 set band_rows {}
