@@ -134,7 +134,7 @@ signoff-early-ci:
 	$(MAKE) --no-print-directory signoff-early-flim_partition
 	$(MAKE) --no-print-directory signoff-early-flim_top EARLY_INPUT_flim_top=$(BUILD)/flim_top/synth/synth.v
 
-signoff: $(foreach design,$(DESIGNS),signoff-$(design)) checks-scan
+signoff: $(foreach design,$(DESIGNS),signoff-$(design)) checks-scan equivalence-final
 signoff-flim_top: signoff-flim_partition
 $(addprefix signoff-,$(DESIGNS)): signoff-%: $(SRAM_LIB_SIGNOFF)
 	$(SIGNOFF) run signoff/$*.toml --out $(BUILD)/signoff/$*
