@@ -34,3 +34,7 @@ $(foreach level,$(ECO_LEVELS),$(eval $(call eco_stage,$(level))))
 
 $(STAMPS)/top.views.sha: $(BUILD)/flim_top/eco/eco_hold.txt
 signoff-flim_top: $(BUILD)/flim_top/eco/eco_hold.txt
+
+# The top's GDS merges the partition's, which a parallel build must finish
+# first. The line stays here so that no stage's stamp moves.
+$(STAMPS)/flim_top.gds.sha: $(GDS_FILES_flim_top)
