@@ -60,7 +60,8 @@
       "+test=reset_transfer +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=saturation",
       "+test=frames",
-      "+test=backpressure +seed=5"
+      "+test=backpressure +seed=5",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/specification.rst",

@@ -18,7 +18,8 @@ BENCH_RUNS := \
   test=reset_transfer,seed=3,verilator+rand+reset+2,verilator+seed+3 \
   test=saturation \
   test=frames \
-  test=backpressure,seed=5
+  test=backpressure,seed=5 \
+  test=reset_sweep
 
 BENCH_FILES := $(shell cat $(BENCH_FILELIST))
 BENCH_BINARY := $(BENCH_BUILD)/obj/Vflim_tb
