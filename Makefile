@@ -42,7 +42,7 @@ DESIGN_FILES_flim_top = $(call design_files,flim_top)
 FLOW_SDC_flim_partition := constraints/flim_partition.flow.sdc
 FLOW_SDC_flim_top := constraints/flim_top.flow.sdc
 SYNTH_LIBS_flim_partition = $(LIBS_SS) $(SRAM_LIB)
-SYNTH_LIBS_flim_top = $(LIBS_SS) $(wildcard $(PARTITION_LIB_SS))
+SYNTH_LIBS_flim_top = $(LIBS_SS) $(PARTITION_LIB_SS)
 KEEP_MODULES_flim_partition := flim_bank_incr
 BLACKBOXES_flim_top := flim_partition
 
@@ -65,6 +65,7 @@ include tools/tools.mk
 -include tb/bench.mk
 -include model/model.mk
 -include $(sort $(wildcard eco/*.mk))
+-include flow/handoff.mk
 -include checks/checks.mk
 -include checks/scan.mk
 
@@ -77,6 +78,11 @@ synth_settings = $(SYNTH_LIBS_$(1)) $(DONT_USE_CELLS) $(BLACKBOXES_$(1)) $(KEEP_
 $(foreach design,$(DESIGNS),$(eval STAMP_FILES_$(design).synth = \
   $$(DESIGN_FILES_$(design)) $$(FLOW_SDC_$(design)) designs/$(design).json tools/synth.tcl tools/tools.mk))
 $(foreach design,$(DESIGNS),$(eval STAMP_SETTINGS_$(design).synth = $$(call synth_settings,$(design))))
+
+# The top is synthesized against the routed partition's timing view, so a
+# clean build makes the view first.
+STAMP_FILES_flim_top.synth += $(PARTITION_LIB_SS)
+$(STAMPS)/flim_top.synth.sha: $(PARTITION_LIB_SS)
 
 $(BUILD)/%/synth/synth.v: $(STAMPS)/%.synth.sha
 	$(call run_synthesis,$(@D),$*)
