@@ -14,6 +14,21 @@ flim_partition,setup_slack_ns,0.056954
 flim_partition,synth_cells,17674
 flim_partition,timed_endpoints,16511
 flim_partition,wire_length_um,120690
+flim_partition_revb,bench_events_per_cycle,32
+flim_partition_revb,bench_pinned_events_per_cycle,3.9377
+flim_partition_revb,bench_readout_cycles,8192
+flim_partition_revb,cell_area_um2,2910.96
+flim_partition_revb,core_area_um2,6608.49
+flim_partition_revb,die_area_um2,9806.86
+flim_partition_revb,excepted_endpoints,0
+flim_partition_revb,exceptions,2
+flim_partition_revb,hold_slack_ns,0.008779
+flim_partition_revb,period_ns,0.961538
+flim_partition_revb,power_mw,32.4939
+flim_partition_revb,setup_slack_ns,0.056952
+flim_partition_revb,synth_cells,17682
+flim_partition_revb,timed_endpoints,16511
+flim_partition_revb,wire_length_um,120734
 flim_top,bench_events_per_cycle,32
 flim_top,bench_pinned_events_per_cycle,3.9377
 flim_top,bench_readout_cycles,8192
