@@ -1,0 +1,199 @@
+# Revision B, change 2: low-count pixels invalid, at the top
+
+REVB_DIR := $(BUILD)/flim_top_revb
+REVB_START ?= $(BUILD)/flim_top/final/flim_top.odb
+REVB_RTL_DIR ?= $(ECO_RTL_DIR)
+REVB_GATE_LIMIT := 30
+
+# Partition B's views
+# Until partition B is built, these can be pointed at revision A's views.
+REVB_PARTITION_VIEWS ?= $(BUILD)/flim_partition_revb/views
+REVB_PARTITION_GDS ?= $(BUILD)/flim_partition_revb/final/flim_partition.gds
+REVB_PARTITION_LEF = $(REVB_PARTITION_VIEWS)/flim_partition.lef
+REVB_PARTITION_LIB_SS = $(REVB_PARTITION_VIEWS)/flim_partition_SS.lib
+REVB_PARTITION_LIB_FF = $(REVB_PARTITION_VIEWS)/flim_partition_FF.lib
+REVB_FILES := $(addprefix $(REVB_RTL_DIR)/,$(DESIGN_FILES_flim_top))
+
+.PHONY: eco-top-revb eco-invalid-rtl check-eco-routing-flim_top_revb equivalence-final-flim_top_revb \
+  eco-invalid-start-proof eco-invalid-case-revision-a bench-revb-invalid bench-revb-invalid-case gds-flim_top_revb \
+  views-flim_top_revb signoff-flim_top_revb-partial signoff-flim_top_revb
+
+# Patched copy
+# The copy is made by the revision B rule, which applies every patch of
+# revision B. The top's steps stop here if change 2 is missing from it.
+eco-invalid-rtl: $(REVB_RTL_DIR)/.patched
+	@grep -q "invalid_2   <= invalid_1 || (intensity_1\[15:4\] == '0);" $(REVB_RTL_DIR)/rtl/flim_lifetime_lane.sv \
+	  || { echo "revision B copy $(REVB_RTL_DIR) lacks change 2 in the lifetime lane"; exit 1; }
+	@grep -q '"low_counts": test_low_counts();' $(REVB_RTL_DIR)/tb/flim_tb.sv \
+	  || { echo "revision B copy $(REVB_RTL_DIR) lacks the low-count test"; exit 1; }
+	@echo "revision B copy $(REVB_RTL_DIR) holds change 2"
+
+# The abstract in the database is revision A's, and the rewire is routed
+# against it, so partition B must keep the same abstract.
+define check_partition_abstract
+	@cmp -s $(PARTITION_LEF) $(REVB_PARTITION_LEF) \
+	  || { echo "partition B's abstract $(REVB_PARTITION_LEF) differs from revision A's $(PARTITION_LEF)"; exit 1; }
+endef
+
+# Rewire and routing
+REVB_LIBS_SS = $(LIBS_SS) $(SRAM_LIB) $(REVB_PARTITION_LIB_SS)
+REVB_LIBS_FF = $(LIBS_FF) $(SRAM_LIB) $(REVB_PARTITION_LIB_FF)
+revb_env = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow DESIGN=flim_top \
+  SDC=$(FLOW_SDC_flim_top) FLOW_LIBS='$(REVB_LIBS_SS)' FLOW_LIBS_FAST='$(REVB_LIBS_FF)' DONT_USE='$(DONT_USE_CELLS)' \
+  TOP_ROUTING_LAYER=$(TOP_ROUTING_LAYER_flim_top) CLOCK_LAYERS=$(CLOCK_LAYERS_flim_top) \
+  START=$(REVB_START) OUT=$(REVB_DIR)/eco FINAL=$(REVB_DIR)/final GATE_LIMIT=$(REVB_GATE_LIMIT)
+
+STAMP_FILES_flim_top_revb.eco = $(REVB_START) eco/top_revb.tcl eco/top_revb.mk flow/setup.tcl \
+  $(FLOW_SDC_flim_top) $(REVB_PARTITION_LIB_SS) $(REVB_PARTITION_LIB_FF)
+STAMP_SETTINGS_flim_top_revb.eco = $(REVB_LIBS_SS) $(REVB_LIBS_FF) $(DONT_USE_CELLS) $(THREADS) \
+  $(TOP_ROUTING_LAYER_flim_top) $(CLOCK_LAYERS_flim_top) $(REVB_GATE_LIMIT)
+$(STAMPS)/flim_top_revb.eco.sha: $(REVB_START) $(REVB_PARTITION_LIB_SS)
+
+$(REVB_DIR)/eco/eco_top_revb.txt: $(STAMPS)/flim_top_revb.eco.sha
+	$(check_partition_abstract)
+	@rm -rf $(REVB_DIR)/eco/reports && mkdir -p $(REVB_DIR)/eco/reports $(REVB_DIR)/final
+	@echo "flim_top_revb: eco from $(REVB_START)"
+	@start=$$(date +%s); \
+	$(revb_env) $(PNR) -exit eco/top_revb.tcl > $(REVB_DIR)/eco/eco_top_revb.log 2>&1 \
+	  || { tail -30 $(REVB_DIR)/eco/eco_top_revb.log; exit 1; }; \
+	echo "flim_top_revb: eco took $$(( $$(date +%s) - start )) s"
+	@grep -v '^net ' $@
+$(REVB_DIR)/final/flim_top.odb $(REVB_DIR)/final/flim_top.def $(REVB_DIR)/final/flim_top.v \
+  $(REVB_DIR)/final/flim_top.spef: $(REVB_DIR)/eco/eco_top_revb.txt
+
+eco-top-revb: $(REVB_DIR)/eco/eco_top_revb.txt
+
+# GDS with partition B's layout
+STAMP_FILES_flim_top_revb.gds = $(REVB_DIR)/final/flim_top.def flow/gds.py $(REVB_PARTITION_GDS) $(REVB_PARTITION_LEF)
+STAMP_SETTINGS_flim_top_revb.gds = $(KIT_LEFS) $(KIT_GDS) $(GDS_EMPTY_CELLS)
+$(STAMPS)/flim_top_revb.gds.sha: $(REVB_DIR)/final/flim_top.def
+$(REVB_DIR)/final/flim_top.gds: $(STAMPS)/flim_top_revb.gds.sha
+	$(PYTHON) flow/gds.py --def $(REVB_DIR)/final/flim_top.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(KIT_LEFS) $(REVB_PARTITION_LEF) --cells $(KIT_GDS) $(REVB_PARTITION_GDS) \
+	  --allow-empty '$(GDS_EMPTY_CELLS)' --out $@
+gds-flim_top_revb: $(REVB_DIR)/final/flim_top.gds
+
+# Views, one corner a session, as for revision A
+REVB_VIEWS := $(REVB_DIR)/views
+REVB_TOP_LIB_SS := $(REVB_VIEWS)/flim_top_SS.lib
+STAMP_FILES_flim_top_revb.views = $(REVB_DIR)/final/flim_top.def $(FLOW_SDC_flim_top) $(REVB_PARTITION_LIB_SS) \
+  $(FLOW_COMMON) flow/views.tcl
+STAMP_SETTINGS_flim_top_revb.views = $(LIBS_SS) $(LIBS_TT) $(LIBS_FF) $(SRAM_LIB) $(REVB_PARTITION_VIEWS)
+$(STAMPS)/flim_top_revb.views.sha: $(REVB_DIR)/final/flim_top.def $(REVB_PARTITION_LIB_SS)
+$(REVB_TOP_LIB_SS): $(STAMPS)/flim_top_revb.views.sha
+	@mkdir -p $(REVB_VIEWS)
+	sed '/set_driving_cell/d' $(FLOW_SDC_flim_top) > $(REVB_VIEWS)/views.sdc
+	@for corner in SS TT FF; do \
+	  case $$corner in SS) libs='$(LIBS_SS)';; TT) libs='$(LIBS_TT)';; FF) libs='$(LIBS_FF)';; esac; \
+	  $(call flow_env,flim_top) FLOW_LIBS="$$libs $(SRAM_LIB) $(REVB_PARTITION_VIEWS)/flim_partition_$$corner.lib" \
+	    SDC=$(REVB_VIEWS)/views.sdc CORNER=$$corner VIEWS=$(REVB_VIEWS) FINAL=$(REVB_DIR)/final \
+	    $(PNR) -exit flow/views.tcl > $(REVB_VIEWS)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(REVB_VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+views-flim_top_revb: $(REVB_TOP_LIB_SS)
+
+# No M1 wire on spare, tie or rewired nets
+check-eco-routing-flim_top_revb: $(REVB_DIR)/final/flim_top.def
+	$(PYTHON) flow/check_eco_routing.py $< --min-spare-nets 100
+
+# Synthesis of the patched RTL
+# Its netlist is not laid out. Its stages guide the equivalence of the
+# rewired netlist, and sign-off proves the final netlist against it.
+STAMP_FILES_flim_top_revb.synth = $(REVB_FILES) $(FLOW_SDC_flim_top) designs/flim_top.json tools/synth.tcl tools/tools.mk
+STAMP_SETTINGS_flim_top_revb.synth = $(LIBS_SS) $(REVB_PARTITION_LIB_SS) $(DONT_USE_CELLS) \
+  $(BLACKBOXES_flim_top) $(KEEP_MODULES_flim_top) $(THREADS)
+$(STAMPS)/flim_top_revb.synth.sha: $(REVB_RTL_DIR)/.patched
+
+$(REVB_DIR)/synth/synth.v: DESIGN_FILES_flim_top = $(REVB_FILES)
+$(REVB_DIR)/synth/synth.v: SYNTH_LIBS_flim_top = $(LIBS_SS) $(REVB_PARTITION_LIB_SS)
+$(REVB_DIR)/synth/synth.v: $(STAMPS)/flim_top_revb.synth.sha
+	$(call run_synthesis,$(@D),flim_top)
+
+.PHONY: synth-flim_top_revb
+synth-flim_top_revb: eco-invalid-rtl $(REVB_DIR)/synth/synth.v
+	@sed -n '2,5p' $(REVB_DIR)/synth/synth.rpt
+
+# Every GDS layer below V1 as a mask, against revision A's start. The start's
+# GDS is streamed here from its DEF, so that the two come from one layout.
+REVB_START_DEF = $(patsubst %.odb,%.def,$(REVB_START))
+REVB_START_GDS := $(REVB_DIR)/start_gds/flim_top.gds
+REVB_START_PARTITION_GDS ?= $(BUILD)/flim_partition/final/flim_partition.gds
+$(REVB_START_GDS): $(REVB_START_DEF) $(REVB_START_PARTITION_GDS) flow/gds.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/gds.py --def $(REVB_START_DEF) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(FLOW_LEFS_flim_top) --cells $(KIT_GDS) $(REVB_START_PARTITION_GDS) \
+	  --allow-empty '$(GDS_EMPTY_CELLS)' --out $@
+
+.PHONY: check-base-layers-flim_top_revb
+check-base-layers-flim_top_revb: $(REVB_START_GDS) $(REVB_DIR)/final/flim_top.gds
+	$(PYTHON) eco/compare_base_layers.py $(REVB_START_GDS) $(REVB_DIR)/final/flim_top.gds
+
+# Equivalence with the patched RTL, partitions as black boxes
+equivalence-final-flim_top_revb eco-invalid-start-proof eco-invalid-case-revision-a: EQUIV_TOP = flim_top
+equivalence-final-flim_top_revb eco-invalid-case-revision-a: EQUIV_NETLIST = $(REVB_DIR)/final/flim_top.v
+equivalence-final-flim_top_revb: EQUIV_HINTS = $(REVB_DIR)/synth/stages
+equivalence-final-flim_top_revb eco-invalid-start-proof eco-invalid-case-revision-a: EQUIV_LIBS = $(LIBS_SS) $(SRAM_LIB) \
+  $(shell readlink -f $(REVB_PARTITION_LIB_SS))
+equivalence-final-flim_top_revb eco-invalid-start-proof eco-invalid-case-revision-a: EQUIV_CLOCKS = core_clk ahb_hclk
+equivalence-final-flim_top_revb eco-invalid-start-proof: EQUIV_EXTRA = $(EQUIV_TWO_CLOCKS)
+
+equivalence-final-flim_top_revb: EQUIV_FILES = $(REVB_FILES)
+equivalence-final-flim_top_revb: eco-invalid-rtl $(REVB_DIR)/synth/synth.v $(REVB_DIR)/final/flim_top.v
+	$(call run_equivalence,$(REVB_DIR)/equivalence_final)
+
+# Must fail: revision B's netlist against revision A's
+# Against revision A's RTL the checker finds no relation between the
+# registers and gives no answer, so the case goes in two steps. Revision A's
+# netlist that the rewire started from is proved equal to revision A's RTL,
+# and revision B's netlist, register by register against it, must differ in
+# exactly the two lanes' second-stage invalid flags.
+REVB_START_NETLIST = $(patsubst %.odb,%.v,$(REVB_START))
+eco-invalid-start-proof: EQUIV_FILES = $(DESIGN_FILES_flim_top)
+eco-invalid-start-proof: EQUIV_NETLIST = $(REVB_START_NETLIST)
+eco-invalid-start-proof: EQUIV_HINTS = $(BUILD)/flim_top/synth/stages
+eco-invalid-start-proof: EQUIV_EXPECTED_STATUS = 0
+eco-invalid-start-proof: $(REVB_START_NETLIST)
+	$(call run_equivalence,$(REVB_DIR)/start_proof)
+
+eco-invalid-case-revision-a: EQUIV_FILES = $(REVB_START_NETLIST)
+eco-invalid-case-revision-a: EQUIV_HINTS = none
+eco-invalid-case-revision-a: EQUIV_EXTRA = $(EQUIV_TWO_CLOCKS)\nregisters: paired
+eco-invalid-case-revision-a: EQUIV_EXPECTED_STATUS = 1
+eco-invalid-case-revision-a: eco-invalid-start-proof $(REVB_DIR)/final/flim_top.v
+	$(call run_equivalence,$(REVB_DIR)/case_revision_a)
+	@$(PYTHON) -c 'import json, sys; \
+	  found = sorted(d["candidate"] for d in json.load(open(sys.argv[1]))["comparison"]["differences"]); \
+	  print("eco invalid case: differences at " + ", ".join(found)); \
+	  sys.exit(found != ["g_lane[0].u_lane.invalid_2$$_DFF_P_:data", "g_lane[1].u_lane.invalid_2$$_DFF_P_:data"])' \
+	  $(REVB_DIR)/case_revision_a/report.json
+
+# Low-count test on the patched bench
+# It must pass on revision B's RTL and fail on revision A's, both read
+# against the reference with revision B's rule.
+REVB_BENCH := $(REVB_DIR)/bench
+$(REVB_BENCH)/%/obj/Vflim_tb: $(REVB_RTL_DIR)/.patched
+	@mkdir -p $(REVB_BENCH)/$*
+	@if [ $* = revision_b ]; then sed 's|^|$(REVB_RTL_DIR)/|' $(REVB_RTL_DIR)/tb/flim_tb.f; \
+	else sed 's|^tb/flim|$(REVB_RTL_DIR)/tb/flim|' $(REVB_RTL_DIR)/tb/flim_tb.f; fi > $(REVB_BENCH)/$*/files.f
+	$(BENCH_SIM) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  -j $(BENCH_THREADS) --top-module flim_tb -f $(REVB_BENCH)/$*/files.f -Mdir $(@D) \
+	  > $(REVB_BENCH)/$*/build.log 2>&1 || { tail -30 $(REVB_BENCH)/$*/build.log; exit 1; }
+
+bench-revb-invalid: eco-invalid-rtl $(REVB_BENCH)/revision_b/obj/Vflim_tb
+	@$(REVB_BENCH)/revision_b/obj/Vflim_tb +test=low_counts +rev=B +period_ns=$(BENCH_PERIOD_NS) > $(REVB_BENCH)/revision_b/low_counts.log 2>&1 || true
+	@grep -E '^FIGURE|^BENCH' $(REVB_BENCH)/revision_b/low_counts.log
+	@[ "$$(grep -v '^- ' $(REVB_BENCH)/revision_b/low_counts.log | tail -1)" = "BENCH PASS" ] \
+	  && ! grep -q 'BENCH FAIL\|%Error' $(REVB_BENCH)/revision_b/low_counts.log
+
+bench-revb-invalid-case: eco-invalid-rtl $(REVB_BENCH)/revision_a/obj/Vflim_tb
+	@$(REVB_BENCH)/revision_a/obj/Vflim_tb +test=low_counts +rev=B +period_ns=$(BENCH_PERIOD_NS) > $(REVB_BENCH)/revision_a/low_counts.log 2>&1 || true
+	@grep -m 3 'BENCH FAIL' $(REVB_BENCH)/revision_a/low_counts.log \
+	  || { echo "low-count test passed on revision A's RTL"; exit 1; }
+	@echo "low-count test fails on revision A's RTL, as it must"
+
+# Sign-off of the top of revision B
+signoff-flim_top_revb-partial: $(REVB_DIR)/final/flim_top.def eco-invalid-rtl
+	$(SIGNOFF) run signoff/flim_top_revb.toml --only logic,timing --out $(ECO_DIR)/signoff_top_revb_partial
+
+signoff-flim_top_revb: $(REVB_DIR)/final/flim_top.gds $(REVB_TOP_LIB_SS) eco-invalid-rtl $(SRAM_LIB_SIGNOFF)
+	$(SIGNOFF) run signoff/flim_top_revb.toml --out $(ECO_DIR)/signoff_top_revb

@@ -1,0 +1,124 @@
+include = ["signoff/flim_top.limits.toml", "signoff/flim_top.power.toml"]
+design = "designs/flim_top_revb.json"
+
+# The patched RTL synthesized with revision A's settings, against which the
+# rewired and routed netlist is proved
+[files]
+synth = "build/flim_top_revb/synth/synth.v"
+def = "build/flim_top_revb/final/flim_top.def"
+gds = "build/flim_top_revb/final/flim_top.gds"
+
+# Each partition counts with its own run's power, its SRAMs at the 3 mW that
+# the partition's limits give. The supplies are fed at the bumps on the M9
+# straps, whose points the included power file lists, since feeding every
+# strap would hide most of the drop.
+
+[[macro]]
+name = "flim_partition"
+lef = "build/flim_partition_revb/views/flim_partition.lef"
+gds = "build/flim_partition_revb/final/flim_partition.gds"
+lib = { slow = "build/flim_partition_revb/views/flim_partition_SS.lib", typical = "build/flim_partition_revb/views/flim_partition_TT.lib", fast = "build/flim_partition_revb/views/flim_partition_FF.lib" }
+report = "build/eco/signoff_partition_revb/report.json"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["build/eco/revision_b/tb/models/fakeregfile_128x64.sv"]
+lib = { typical = "build/kit/fakeregfile_128x64.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/flim_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/flim_top.shift.sdc"]
+
+# Scan data in functional mode, at the frame controls' budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.430]
+output_ns = [0.0, 0.430]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and the strip's chains are stitched after the first placement"
+
+# The low-count pixels of change 2, beside the twelve runs that the design
+# file allows
+[[extra_bench]]
+top = "flim_tb"
+files = [
+  "build/eco/revision_b/tb/flim_tb_pkg.sv",
+  "build/eco/revision_b/tb/flim_ahb_checker.sv",
+  "build/eco/revision_b/tb/flim_axis_checker.sv",
+  "build/eco/revision_b/tb/flim_tb.sv",
+]
+plusargs = ["+test=low_counts +rev=B"]
+
+# Bus inputs that the register file does not read
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "NONSEQ and SEQ transfers are served alike, so htrans[0] is not read, and no register holds more than 16 bits, so the upper half of the write data is not read"
+
+# Registers that synthesis renamed or joined
+[[retimed]]
+registers = ["g_lane[0].u_lane.*", "g_lane[1].u_lane.*", "rst_half_n*"]
+reason = "synthesis names the dividers' stage arrays per bit and joins the two equal reset copies, so the register match loses them; the project's equivalence run (make equivalence-final-flim_top_revb) proves the final netlist equal to the patched RTL with registers free"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "outside pin, asynchronous to core_clk, taken through a two-flop synchronizer on both edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.u_cfg_tx.req*", "u_cfg_rx.ack*", "u_core_status.u_status_tx.req*", "u_ahb_regs.u_status_rx.ack*"]
+reason = "request and acknowledge of the two four-phase handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_cfg_tx.data_held*", "u_core_status.u_status_tx.data_held*"]
+reason = "snapshots held from before the request rises until the acknowledge returns, loaded on the far side only under its synchronized request"
+
+# Metal-only: every cell, and every layer through M1, as in revision A's
+# final routed top. Sign-off compares only the routing and cut layers of the
+# database, so V0 and M1 are listed. The implants, wells, Gate and Active lie
+# inside the cells, which base_layers holds in place, fill included.
+[frozen]
+start = "build/flim_top/final/flim_top.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["V0", "M1"]
+except = ["_03765_", "_03766_", "_03767_", "_03769_", "_03771_", "_03772_", "_03773_", "_03775_",
+  "_03780_", "_03781_", "_03782_", "_03783_", "_03784_", "_03786_", "_03788_", "_03790_",
+  "_18620_", "net7979", "revb_lane0_invalid", "revb_lane0_low_count", "revb_lane0_nonzero0",
+  "revb_lane0_nonzero1", "revb_lane0_nonzero2", "revb_lane1_invalid", "revb_lane1_low_count",
+  "revb_lane1_nonzero0", "revb_lane1_nonzero1", "revb_lane1_nonzero2", "spare_r0c39_low",
+  "spare_r0c40_low", "spare_r0c41_low", "spare_r1c39_low", "spare_r1c40_low", "spare_r1c41_low"]
+reason = """The M1 item counts every VIA12 by its lower layer. On 34 of the 42 nets
+that the change rerouted (intensity outputs, each lane's invalid flag, the
+new nets of the spare gates and the spares' tie nets) the router set V1 cuts
+at other points of the cell pins, each cut's M1 pad inside its pin. Every GDS
+layer below V1, compared as a mask with revision A's, is unchanged (make
+check-base-layers-flim_top_revb)."""
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
