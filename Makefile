@@ -140,10 +140,15 @@ signoff-early-ci:
 	$(MAKE) --no-print-directory signoff-early-flim_partition
 	$(MAKE) --no-print-directory signoff-early-flim_top EARLY_INPUT_flim_top=$(BUILD)/flim_top/synth/synth.v
 
-signoff: $(foreach design,$(DESIGNS),signoff-$(design)) checks-scan equivalence-final
+# Both levels of both revisions, each level after the partition of its
+# revision. SIGNOFF_FLAGS=--release makes it the release run.
+SIGNOFF_FLAGS ?=
+signoff: $(foreach design,$(DESIGNS),signoff-$(design) signoff-$(design)_revb) \
+  checks-scan equivalence-final checks-revb-all
 signoff-flim_top: signoff-flim_partition
+signoff-flim_top_revb: signoff-flim_partition_revb
 $(addprefix signoff-,$(DESIGNS)): signoff-%: $(SRAM_LIB_SIGNOFF)
-	$(SIGNOFF) run signoff/$*.toml --out $(BUILD)/signoff/$*
+	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
 
 # Equivalence of the partition's last layout netlist
 # The flow names its last netlist. Without the flow the check has nothing to

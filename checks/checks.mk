@@ -122,3 +122,25 @@ report-lane-stages: $(LANE_STAGES_REPORT)
 checks: check-slvt check-flat-timing check-clock-insertion checks-cases
 checks-cases: check-slvt-case check-flat-timing-case check-clock-insertion-case
 signoff: checks
+
+# Revision B
+# The same checks on revision B's layouts, in a folder of their own. B keeps
+# A's scan chains, since no cell moved. checks-revb-all adds each change's
+# own checks: routing of the rewired nets, the base layers, equivalence with
+# the patched RTL and B's directed runs, each with its case.
+REVB_TOP_NETLIST := $(BUILD)/flim_top_revb/final/flim_top.v
+REVB_PARTITION_NETLIST := $(BUILD)/flim_partition_revb/final/flim_partition.v
+.PHONY: checks-revb checks-revb-all
+checks-revb: $(REVB_TOP_NETLIST) $(REVB_PARTITION_NETLIST) $(ECO_RTL_DIR)/.patched
+	$(MAKE) --no-print-directory check-slvt check-flat-timing check-clock-insertion \
+	  checks-scan-shift checks-reset-x CHECKS_BUILD=$(BUILD)/checks_revb \
+	  FINAL_NETLIST_flim_top=$(REVB_TOP_NETLIST) FINAL_NETLIST_flim_partition=$(REVB_PARTITION_NETLIST) \
+	  FINAL_SPEF_flim_top=$(BUILD)/flim_top_revb/final/flim_top.spef \
+	  FINAL_SPEF_flim_partition=$(BUILD)/flim_partition_revb/final/flim_partition.spef \
+	  SCAN_TOP_NETLIST=$(REVB_TOP_NETLIST) SCAN_PARTITION_NETLIST=$(REVB_PARTITION_NETLIST) \
+	  RESET_RTL_FILES='$(addprefix $(ECO_RTL_DIR)/,$(DESIGN_FILES_flim_top))'
+
+checks-revb-all: checks-revb eco-revb-checks bench-revb bench-revb-case \
+  check-eco-routing-flim_top_revb check-base-layers-flim_top_revb equivalence-final-flim_top_revb \
+  eco-invalid-case-revision-a bench-revb-invalid bench-revb-invalid-case \
+  check-spare-map spare-map-case check-pin-order pin-order-case

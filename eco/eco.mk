@@ -236,5 +236,5 @@ eco-revb-checks: check-eco-routing-revb check-base-layers-revb check-base-layers
 # Sign-off of the rewired partition
 signoff-flim_partition_revb: $(PARTITION_REVB_FINAL)/flim_partition.gds $(ECO_RTL_DIR)/.patched $(ECO_MERGE_DIR)/synth.v \
   $(SRAM_LIB_SIGNOFF)
-	$(SIGNOFF) run signoff/flim_partition_revb.toml --out $(ECO_DIR)/signoff_partition_revb
+	$(SIGNOFF) run signoff/flim_partition_revb.toml $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff_partition_revb
 .PHONY: signoff-flim_partition_revb

@@ -196,4 +196,4 @@ signoff-flim_top_revb-partial: $(REVB_DIR)/final/flim_top.def eco-invalid-rtl
 	$(SIGNOFF) run signoff/flim_top_revb.toml --only logic,timing --out $(ECO_DIR)/signoff_top_revb_partial
 
 signoff-flim_top_revb: $(REVB_DIR)/final/flim_top.gds $(REVB_TOP_LIB_SS) eco-invalid-rtl $(SRAM_LIB_SIGNOFF)
-	$(SIGNOFF) run signoff/flim_top_revb.toml --out $(ECO_DIR)/signoff_top_revb
+	$(SIGNOFF) run signoff/flim_top_revb.toml $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff_top_revb
