@@ -141,10 +141,14 @@ signoff-early-ci:
 	$(MAKE) --no-print-directory signoff-early-flim_top EARLY_INPUT_flim_top=$(BUILD)/flim_top/synth/synth.v
 
 # Both levels of both revisions, each level after the partition of its
-# revision. SIGNOFF_FLAGS=--release makes it the release run.
+# revision. The four runs go one at a time, since two at once would crowd
+# the machine's memory. SIGNOFF_FLAGS=--release makes it the release run.
 SIGNOFF_FLAGS ?=
-signoff: $(foreach design,$(DESIGNS),signoff-$(design) signoff-$(design)_revb) \
-  checks-scan equivalence-final checks-revb-all
+.PHONY: signoff-levels
+signoff: signoff-levels checks-scan equivalence-final checks-revb-all
+signoff-levels:
+	$(MAKE) --no-print-directory signoff-flim_top
+	$(MAKE) --no-print-directory signoff-flim_top_revb
 signoff-flim_top: signoff-flim_partition
 signoff-flim_top_revb: signoff-flim_partition_revb
 $(addprefix signoff-,$(DESIGNS)): signoff-%: $(SRAM_LIB_SIGNOFF)
