@@ -123,7 +123,8 @@ argument.
        ``incr_enable`` as its own port.
      - Synthesis keeps the border. The revision B rewire (eight spare
        inverters) is proved equal to the patched RTL on the synthesized
-       partition (``make eco-merge-proof``), not yet on the routed database.
+       partition (``make eco-merge-proof``) and on revision B's routed
+       partition (``make eco-revb-proof``).
    * - R2-3
      - A new gate spacing could apply to the tail of the previous frame.
      - low

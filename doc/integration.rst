@@ -166,7 +166,73 @@ Hand-off views
      - The ``func`` and ``shift`` constraints, arranged by clock and
        interface
 
-Both revisions are delivered. Revision B is metal-only against revision A, so
-its views differ from A's in V1 and above only, and it keeps A's pin order and
-abstract. The Makefile builds every view of both revisions from a clean
-checkout.
+Both revisions are delivered. ``make handoff`` gathers the views of each
+level and revision under ``build/handoff/LEVEL`` and
+``build/handoff/LEVEL_revb``. The partitions' and the top's SPEF serve every
+corner, since the kit has one set of extraction rules.
+
+Revisions
+---------
+
+Revision B is a metal-only stepping of revision A. Its database is a
+scripted stage on A's final routed database that rewires spare gates and
+their tie-offs in V1 and above. No instance is added, moved or resized, and
+every layer up to and including M1 (the implants, wells, Gate, Active, V0
+and M1) is A's. The ports, their pin order, the outline and the abstract are
+the same in both, so a chip can take either without a change of its own.
+doc/generated holds the pin order of each level and the spare map of both
+revisions, written from the final databases by scripts/pin_order.py and
+scripts/spare_map.py.
+
+The two revisions differ in behaviour only, in two places:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 44 28
+
+   * - Change
+     - Level
+     - Revision B
+     - Gates
+   * - 1
+     - ``flim_partition``
+     - A detection that meets the sweep of its word in the same slot is
+       counted into the new frame (specification, Sweep and merge).
+       ``MERGE_COUNT`` counts the merges in both revisions.
+     - 8 spare ``INVx1``, one a bank, and 8 AND2 outputs left open: 16
+       gates
+   * - 2
+     - ``flim_top``
+     - A pixel with E + L under 16, before saturation, gets lifetime code 0
+       (specification, Lifetime arithmetic). The intensity is unchanged.
+     - 3 ``NAND4xp25``, 1 ``NOR4xp25`` and 1 ``AO22x1`` a lane: 10 gates
+
+No register, field or reset value differs. Each change's script reports the
+spares it used and stops at more than 30 gates.
+
+To rebuild a revision from a clean checkout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Command
+     - Result
+   * - ``make gds-flim_top``
+     - Revision A, both levels to GDS
+   * - ``make gds-flim_top_revb``
+     - Revision B, after A's final databases, which it starts from
+   * - ``make handoff``
+     - The views of both revisions
+   * - ``make signoff``
+     - Both levels of both revisions through the sign-off command and the
+       project's own checks
+
+The SRAMs have a typical Liberty view only, with a 10% derate either way at
+every corner. Every figure on a path into or out of an SRAM is therefore an
+estimate: in the partition of revision A, setup at SS from the read data
+(+98.5 ps, the worst such path) and into the write data (+174.5 ps), and
+hold at FF into the write data (+16.8 ps). The worst paths of both levels
+do not touch an SRAM. The power and IR figures take each SRAM at 3 mW, the
+partition's limit, and not from its view, so their SRAM share is an
+estimate too.
