@@ -45,3 +45,19 @@ flim_top,setup_slack_ns,0.001399
 flim_top,synth_cells,17703
 flim_top,timed_endpoints,28484
 flim_top,wire_length_um,230981
+flim_top_revb,bench_events_per_cycle,32
+flim_top_revb,bench_pinned_events_per_cycle,3.9377
+flim_top_revb,bench_readout_cycles,8192
+flim_top_revb,cell_area_um2,3748.08
+flim_top_revb,core_area_um2,102002
+flim_top_revb,die_area_um2,103716
+flim_top_revb,excepted_endpoints,1066
+flim_top_revb,exceptions,12
+flim_top_revb,hold_slack_ns,0.011422
+flim_top_revb,max_delays_ns,10.9615
+flim_top_revb,period_ns,0.961538
+flim_top_revb,power_mw,272.878
+flim_top_revb,setup_slack_ns,0.017374
+flim_top_revb,synth_cells,17788
+flim_top_revb,timed_endpoints,28484
+flim_top_revb,wire_length_um,230152
