@@ -66,7 +66,7 @@ eco-top-revb: $(REVB_DIR)/eco/eco_top_revb.txt
 # GDS with partition B's layout
 STAMP_FILES_flim_top_revb.gds = $(REVB_DIR)/final/flim_top.def flow/gds.py $(REVB_PARTITION_GDS) $(REVB_PARTITION_LEF)
 STAMP_SETTINGS_flim_top_revb.gds = $(KIT_LEFS) $(KIT_GDS) $(GDS_EMPTY_CELLS)
-$(STAMPS)/flim_top_revb.gds.sha: $(REVB_DIR)/final/flim_top.def
+$(STAMPS)/flim_top_revb.gds.sha: $(REVB_DIR)/final/flim_top.def $(REVB_PARTITION_GDS) $(REVB_PARTITION_LEF)
 $(REVB_DIR)/final/flim_top.gds: $(STAMPS)/flim_top_revb.gds.sha
 	$(PYTHON) flow/gds.py --def $(REVB_DIR)/final/flim_top.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(KIT_LEFS) $(REVB_PARTITION_LEF) --cells $(KIT_GDS) $(REVB_PARTITION_GDS) \
@@ -99,10 +99,11 @@ check-eco-routing-flim_top_revb: $(REVB_DIR)/final/flim_top.def
 # Synthesis of the patched RTL
 # Its netlist is not laid out. Its stages guide the equivalence of the
 # rewired netlist, and sign-off proves the final netlist against it.
-STAMP_FILES_flim_top_revb.synth = $(REVB_FILES) $(FLOW_SDC_flim_top) designs/flim_top.json tools/synth.tcl tools/tools.mk
+STAMP_FILES_flim_top_revb.synth = $(REVB_FILES) $(FLOW_SDC_flim_top) designs/flim_top.json tools/synth.tcl tools/tools.mk \
+  $(REVB_PARTITION_LIB_SS)
 STAMP_SETTINGS_flim_top_revb.synth = $(LIBS_SS) $(REVB_PARTITION_LIB_SS) $(DONT_USE_CELLS) \
   $(BLACKBOXES_flim_top) $(KEEP_MODULES_flim_top) $(THREADS)
-$(STAMPS)/flim_top_revb.synth.sha: $(REVB_RTL_DIR)/.patched
+$(STAMPS)/flim_top_revb.synth.sha: $(REVB_RTL_DIR)/.patched $(REVB_PARTITION_LIB_SS)
 
 $(REVB_DIR)/synth/synth.v: DESIGN_FILES_flim_top = $(REVB_FILES)
 $(REVB_DIR)/synth/synth.v: SYNTH_LIBS_flim_top = $(LIBS_SS) $(REVB_PARTITION_LIB_SS)

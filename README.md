@@ -20,67 +20,107 @@ recorded in runs/, and tools/README.rst names the tools behind each step.
 
 ## Status
 
-Revision A passes sign-off. The sign-off command gives SIGNOFF PASS on the
-final layout of each level, `flim_partition` (28 checks) and `flim_top` (29
-checks, with the partitions as hardened blocks), and the project's own
-checks pass on the same layouts: flat timing of the top with every
-partition's netlist and parasitics, core clock insertion and skew, the SLVT
-share, a scan shift through every chain, the reset of every control output,
-and equivalence of both final netlists with the RTL. signoff/pending is
-empty. The verdict lines are in runs/signoff_final.rst. These runs were
-made level by level on the build tree, each after make had rebuilt what its
-inputs needed; one `make signoff` from a clean checkout has not been run
-yet.
+Release 1.0 is commit 67afdba. It holds two revisions of the block, and both
+are signed off: one `make signoff SIGNOFF_FLAGS=--release` from a clean
+clone of that commit rebuilt both levels of revision A from committed files,
+made revision B from A's routed databases, and gave SIGNOFF PASS with
+`--release` on all four configurations (`flim_partition`,
+`flim_top`, `flim_partition_revb`, `flim_top_revb`). The project's own
+checks passed on the layouts of both revisions in the same run. The verdict
+lines and the run's time are in runs/release_1_0.rst. signoff/pending is
+empty.
 
-The RTL is frozen at commit 35b0adc. The partition outline is 69.984 x
-140.130 um and the top's 631.800 x 164.160 um.
+Closed:
 
-Open: revision B, the next stepping, is not built. Its two late changes as
-ECO scripts on revision A's routed databases, their sign-off configurations
-and the layer comparison of A and B are still to come. Only the proof that
-change 1 fits as a rewire of the synthesized partition has been run
-(runs/eco_merge_proof.rst). Setup at SS on the top has 1.4 ps to spare. The
-SRAM's Liberty view is typical only, so every figure on an SRAM path is an
-estimate.
+* Revision A. RTL frozen at commit 35b0adc; partition outline 69.984 x
+  140.130 um, top 631.800 x 164.160 um, both at the outline goals of the
+  specification.
+* Revision B, metal-only: change 1 (a merged detection counts into the new
+  frame) rewires 8 spare inverters in the partition, 16 gates changed;
+  change 2 (a pixel with E + L under 16 gets code 0) uses 10 spare gates in
+  the top. Both are scripted stages on A's routed databases, proved equal to
+  the patched RTL on their routed netlists, with every cell, the clock tree
+  and the layers through M1 frozen against A by the sign-off command
+  (runs/eco_partition_revb.rst, runs/eco_top_revb.rst). doc/integration.rst
+  lists what differs between the revisions.
+* The top's setup at SS, from +1.4 to +17.1 ps, with faster lane port
+  buffers (runs/top_setup_margin.rst).
+* The sign-off mutant checks: the partition catches 30 of 30 and 20 of 20,
+  the top 29 of 30 and 20 of 20. The top's survivor, an inverted bit of the
+  partition's clear address, clears the same words in another order and is
+  equivalent at every port (runs/mutants.rst).
+
+Open:
+
+* The top's survivor stands as a survivor; it was shown equivalent by
+  reasoning and a lockstep simulation, not by a formal proof.
+* Revision B's directed runs (the merge case in every bank, the low-count
+  pixels) are extra benches in B's sign-off configurations, since the bench
+  already has the twelve runs that the sign-off command allows. The sign-off
+  command leaves extra benches out of a release, so in the release run they
+  ran as the project's own targets (`make bench-revb`,
+  `make bench-revb-invalid`, each with a case that fails on A's RTL).
+* The `[frozen]` tables of revision B list the rerouted nets whose V1 cuts
+  moved along their cell pins, since the sign-off command counts each V1 cut
+  as an M1 change. A comparison of every GDS layer below V1 as a mask
+  (`make check-base-layers-revb check-base-layers-flim_top_revb`) finds
+  those layers unchanged.
+* The SRAM's Liberty view is typical only, so every figure on an SRAM path
+  is an estimate (doc/integration.rst, Revisions).
+* `make model-bank-a` fails: the Murphi model of revision A's bank
+  pipeline stops at its assertion that a swept word equals the counts issued
+  before the sweep, not at the array invariant that the target looks for.
+  It still shows revision A failing, as it must; which of the two should
+  fire first has not been worked out. The target is outside the landing
+  tests.
+* The locked `cells` limits (44,000 and 32,000) are twice the
+  requirements' estimates (22,000 and 16,000). The table below compares
+  against the estimates.
 
 ## Targets and results
 
-Measured figures come from the sign-off command's last whole run of each
-level and from the project's own checks, on the layouts that commit e8398d5
-builds, with the top's layout from commit a77fb4a (RTL frozen at 35b0adc),
-unless a row says otherwise. SS is 0.63 V
-and 100 C, FF the fast corner, both with 5% OCV, 30 ps setup and 8 ps hold
-uncertainty.
+Every figure comes from the release run of commit 67afdba (the sign-off
+command's whole runs and the project's own checks), unless a row says
+otherwise. Revision B's figures equal A's wherever the table gives one value.
+SS is 0.63 V and 100 C, FF the fast corner, both with 5% OCV, 30 ps setup
+and 8 ps hold uncertainty.
 
-| Target | Limit | Partition | Top | Source |
+| Target | Limit | Partition A / B | Top A / B | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.04 GHz (0.961538 ns) | +57 ps | +1.4 ps | sign-off `slack` |
-| Hold at SS and FF | 0 ps | +28 / +8.8 ps | +30.8 / +10.9 ps | sign-off `slack` |
-| Shift mode, setup / hold | 100 MHz | +6.23 ns / +8.8 ps | +6.14 ns / +10.9 ps | sign-off `slack` |
+| Core clock, setup at SS | 1.04 GHz (0.961538 ns) | +57.0 ps | +17.1 / +17.4 ps | sign-off `slack` |
+| Hold at SS and FF | 0 ps | +28.1 / +8.8 ps | +32.4 / +11.4 ps | sign-off `slack` |
+| Shift mode, setup / hold | 100 MHz | +6.23 ns / +8.8 ps | +6.10 ns / +11.4 ps | sign-off `slack` |
 | Fabric clock | 250 MHz, asynchronous | n/a | met within the top's slack | sign-off `slack`, `crossings` |
 | Port budgets | lanes 385 ps, stream 480 ps, frame 430 ps, AHB 1.8 ns | derived 415 / 480 ps | as specified | sign-off `sdc` |
-| Core insertion delay | 595 ps | 152 ps | 546 ps (flat, every register) | `make check-clock-insertion` |
-| Skew across partitions | 100 ps | n/a | 9 ps | `make check-clock-insertion` |
-| Flat timing across the hierarchy | 0 ps | n/a | setup +46.5 ps, hold +2.4 ps | `make check-flat-timing` |
-| SLVT share, all levels | 25% | 0.09% | 0.85% over 200,618 cells | `make check-slvt` |
+| Core insertion delay | 595 ps | 152 ps | 526 ps (flat, every register) | `make check-clock-insertion` |
+| Skew across partitions | 100 ps | n/a | 4 ps | `make check-clock-insertion` |
+| Flat timing across the hierarchy | 0 ps | n/a | setup +39.3 ps, hold +8.7 ps, lane-input hold +8.9 ps | `make check-flat-timing` |
+| SLVT share, all levels | 25% | 0.09% | 0.74% over 200,315 cells | `make check-slvt` |
 | Partition utilization | 52% | 53.3% placed, about 55% routed (cells and SRAMs over the core) | n/a | `make check-targets` |
 | Channels between partitions | 12 um | n/a | 9.88 um | `make check-targets` |
 | Static IR drop | 0.6% + 2.4% | 0.17% | 1.02% (at the bumps) | sign-off `ir` |
-| Spare cells | 3% of cell area, 20 um reach | 3.47%, 10.4 um | 3.8% | `make check-targets` |
+| Spare cells | 3% of cell area, 20 um reach | 3.26%, farthest cell 10.4 um | 3.76%, farthest cell 17.2 um | flow summary (share), `make check-targets` (reach) |
+| Spares used in revision B | 30 gates a change | 8 (16 gates changed) | 10 | ECO stage reports |
 | Throughput, spread traffic | 32 events per cycle | 4 per cycle | 32.0 | testbench `workload` |
 | Readout | 8,192 cycles per frame | n/a | 8,192 | testbench `workload` |
 | Pinned banks during a sweep | 3.9375 per partition | 3.9377 | n/a | testbench `banks` |
 | Detection to write | 6 cycles | 6 | n/a | specification, bank model |
-| Cells (estimate) | 22,000 and 16,000 | 21,865 | 25,634 | sign-off `placement` |
-| Outline | about 4:1 | 69.984 x 140.130 um | 631.800 x 164.160 um | final DEF |
-| Function checks | pass | bench, coverage 100%, mutants 29/30 and 19/20 | bench, coverage 100%, mutants 28/30 and 20/20 | sign-off `bench`, `coverage`, `mutants` |
+| Cells (estimate) | 22,000 and 16,000 | 21,865 | 25,331 | sign-off `placement` |
+| Outline | 9,807 and 103,717 um2 | 69.984 x 140.130 um | 631.800 x 164.160 um | sign-off `goals` |
+| Frozen against A (revision B) | no cell added, removed, moved or resized | 0 / 0 / 0 / 0, 24 nets rerouted | 0 / 0 / 0 / 0, 42 nets rerouted | sign-off `frozen`, `goals` |
+| Function checks | pass | bench, coverage 100%, mutants 30/30 and 20/20 | bench, coverage 100%, mutants 29/30 and 20/20 | sign-off `bench`, `coverage`, `mutants` |
 | Scan chains | 8 and 16, every chain shifts | 8 chains of 380 or 381 | 16 chains, 201 to 3,048 flops | `make checks-scan` |
 
-Both levels' verdicts are SIGNOFF PASS. The top holds 25,634 cells of its
-own, among them 1,330 spares, 448 lane port buffers and the hold buffers
-of the post-route repair (968 cells added or resized), which is why it is
-over its 16,000-cell estimate. Equivalence of both final netlists with the RTL
-(`make equivalence-final`) passes.
+The worst paths, by name (the same in both revisions):
+
+| Level | Setup at SS | Hold at FF |
+|---|---|---|
+| Partition | +57.0 ps, `g_lane[0].u_slice.head_valid` to `g_bank[5].u_bank.u_queue.entry[14][0]` | +8.8 ps, scan path from `spare_r7c2_flop` to `g_bank[1].u_bank.u_queue.entry[4][1]` |
+| Top | +17.1 ps (+17.4 ps in B), `axis_tready` to `u_out_buffer.fill[5]` | +11.4 ps, scan path from `g_lane[0].u_lane.u_divider.payload[11][7]` to `payload[1][0]` |
+
+The top holds 25,331 cells of its own, among them 1,330 spare cells with
+their ties, 448 lane port buffers and the hold buffers of the post-route
+repair, which is why it is over its 16,000-cell estimate.
 
 ## Building and testing
 
@@ -93,9 +133,11 @@ verdict `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing tests that `.ci/run` calls: design, bench, coverage and mutant checks of both levels, the partition's flow through global placement with its placed checks and equivalence with the RTL, early sign-off of both levels, the floorplan and scan target checks, and the reference model's tests |
-| `make all` | every result from committed files: both levels to GDS and the pictures |
-| `make signoff` | the sign-off command on each level, partition first, and the project's own checks (flat timing, clock insertion and skew, SLVT share, scan shift, reset of control outputs) |
+| `make test` | the landing tests that `.ci/run` calls: design, bench, coverage and mutant checks of both levels, the partition's flow through global placement with its placed checks and equivalence with the RTL, early sign-off of both levels, the floorplan and scan target checks, and the reference model's tests (about 10 minutes) |
+| `make all` | every result from committed files: both levels of both revisions to GDS, the pictures and the hand-off views |
+| `make signoff` | both levels of both revisions through the sign-off command, one at a time, and the project's own checks on both revisions (flat timing, clock insertion and skew, SLVT share, scan shift, reset of control outputs, equivalence of the final netlists, and revision B's routing, base-layer, proof and bench checks); `SIGNOFF_FLAGS=--release` makes it the release run |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and mode constraints of each level and revision under `build/handoff` |
+| `make spare-map`, `make pin-order` | the spare map and pin order tables in doc/generated, from the final databases |
 | `make bench`, `make bench-four-state` | the testbench runs in Verilator and in the four-state simulator |
 | `make model` | the protocol models (outside CI) |
 
