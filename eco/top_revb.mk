@@ -119,7 +119,9 @@ synth-flim_top_revb: eco-invalid-rtl $(REVB_DIR)/synth/synth.v
 REVB_START_DEF = $(patsubst %.odb,%.def,$(REVB_START))
 REVB_START_GDS := $(REVB_DIR)/start_gds/flim_top.gds
 REVB_START_PARTITION_GDS ?= $(BUILD)/flim_partition/final/flim_partition.gds
-$(REVB_START_GDS): $(REVB_START_DEF) $(REVB_START_PARTITION_GDS) flow/gds.py
+# The start's DEF target does not wait for the top's hold repair, which
+# rewrites it, but its database does.
+$(REVB_START_GDS): $(REVB_START_DEF) $(REVB_START) $(REVB_START_PARTITION_GDS) flow/gds.py
 	@mkdir -p $(@D)
 	$(PYTHON) flow/gds.py --def $(REVB_START_DEF) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(FLOW_LEFS_flim_top) --cells $(KIT_GDS) $(REVB_START_PARTITION_GDS) \
