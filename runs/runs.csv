@@ -22,3 +22,4 @@ flat-top,flat timing,0.047,0.000,-0.016,,,,,e8398d5,hold -16.1 ps at FF on the s
 signoff-top-ports,sign-off PASS,0.001,0.000,0.011,0,0,3773.7,25634,a77fb4a,29 checks pass after the port-flop hold repair; flat timing passes (hold +2.4 ps, setup +46.5 ps)
 route-top-lanes,routed and extracted,0.017,0.000,0.011,0,0,3748.1,25331,ec44f84,lane inputs on BUFx4f; sign-off --only slack electrical clocks; lane inputs +35.8 ps; worst axis_tready into the output buffer; flow final setup +13.4 ps; flat setup +39.3 hold +8.7 lane hold +8.9 ps
 signoff-clean-a,sign-off PASS,0.017,0.000,0.011,0,0,3748.1,25331,d67111d,clean clone with make -j4 signoff in 1429 s; partition 28 and top 29 checks pass; own checks pass (flat setup +39.3 hold +8.7 ps; insertion 526 skew 4 ps; SLVT 0.74%)
+release-1.0,sign-off PASS --release,0.017,0.000,0.011,0,0,3748.1,25331,623be95,clean clone with make -j4 signoff SIGNOFF_FLAGS=--release in 2722 s; all four configurations pass (partition A 29 / top A 30 / partition B 30 / top B 31 checks); B top setup +17.4 ps; own checks pass on both revisions

@@ -13,21 +13,23 @@ counters.
 
 ![Routed top level: eight partitions along the north edge, strip in the south](doc/images/flim_top_routed.png)
 
-The design is described in doc/specification.rst, its ports and registers in
-doc/interface.rst, integration in doc/integration.rst and the review of the
-plan in doc/design_review.rst. The runs that made the figures below are
-recorded in runs/, and tools/README.rst names the tools behind each step.
+The design is described in the Lamoille-FLIM specification, its ports and
+registers in the Lamoille-FLIM interface, integration in the Lamoille-FLIM
+integration notes and the review of the plan in the Lamoille-FLIM design
+review, all under doc/. The runs that made the figures below are recorded
+in runs/, each under its title, and the tools' notes in tools/ name the
+tools behind each step.
 
 ## Status
 
-Release 1.0 is commit 67afdba. It holds two revisions of the block, and both
+Release 1.0 is commit 623be95. It holds two revisions of the block, and both
 are signed off: one `make signoff SIGNOFF_FLAGS=--release` from a clean
 clone of that commit rebuilt both levels of revision A from committed files,
 made revision B from A's routed databases, and gave SIGNOFF PASS with
 `--release` on all four configurations (`flim_partition`,
 `flim_top`, `flim_partition_revb`, `flim_top_revb`). The project's own
 checks passed on the layouts of both revisions in the same run. The verdict
-lines and the run's time are in runs/release_1_0.rst. signoff/pending is
+lines and the run's time are in the run record Release 1.0. signoff/pending is
 empty.
 
 Closed:
@@ -41,14 +43,16 @@ Closed:
   the top. Both are scripted stages on A's routed databases, proved equal to
   the patched RTL on their routed netlists, with every cell, the clock tree
   and the layers through M1 frozen against A by the sign-off command
-  (runs/eco_partition_revb.rst, runs/eco_top_revb.rst). doc/integration.rst
-  lists what differs between the revisions.
+  (run records Revision B of the partition on the routed database, and
+  Revision B at the top). The integration notes, section Revisions, list
+  what differs between the revisions.
 * The top's setup at SS, from +1.4 to +17.1 ps, with faster lane port
-  buffers (runs/top_setup_margin.rst).
+  buffers (run record Setup margin of the top at SS).
 * The sign-off mutant checks: the partition catches 30 of 30 and 20 of 20,
   the top 29 of 30 and 20 of 20. The top's survivor, an inverted bit of the
   partition's clear address, clears the same words in another order and is
-  equivalent at every port (runs/mutants.rst).
+  equivalent at every port (run record Surviving mutants of the sign-off
+  mutant check).
 
 Open:
 
@@ -66,7 +70,7 @@ Open:
   (`make check-base-layers-revb check-base-layers-flim_top_revb`) finds
   those layers unchanged.
 * The SRAM's Liberty view is typical only, so every figure on an SRAM path
-  is an estimate (doc/integration.rst, Revisions).
+  is an estimate (integration notes, section Revisions).
 * `make model-bank-a` fails: the Murphi model of revision A's bank
   pipeline stops at its assertion that a swept word equals the counts issued
   before the sweep, not at the array invariant that the target looks for.
@@ -79,7 +83,7 @@ Open:
 
 ## Targets and results
 
-Every figure comes from the release run of commit 67afdba (the sign-off
+Every figure comes from the release run of commit 623be95 (the sign-off
 command's whole runs and the project's own checks), unless a row says
 otherwise. Revision B's figures equal A's wherever the table gives one value.
 SS is 0.63 V and 100 C, FF the fast corner, both with 5% OCV, 30 ps setup
