@@ -662,9 +662,15 @@ Protocol models
 
 Two Murphi models check the rules whose ordering is the block's main risk.
 ``make model`` generates each verifier, compiles it at ``-O2 -mcx16`` and runs
-it on four threads, outside CI, and fails if a verifier runs past five
-minutes. Both finish in seconds, so neither had to be cut down. What they
-leave out was chosen, and is listed below.
+it on one thread, as part of the landing tests, and fails if a verifier runs
+past five minutes. One thread keeps the search breadth first, so that a run
+repeats exactly and revision A's model reports its shortest error trace; on
+four threads the search order varied and revision A's model sometimes
+stopped first at the sweep assertion of a later sweep of the same word.
+Both models finish in seconds, so neither had to be cut down. What they
+leave out was chosen, and is listed below. The states and times in the
+table are from ``make model`` on one thread on the build machine, at the
+commit that set the single thread.
 
 .. list-table::
    :header-rows: 1
@@ -675,17 +681,18 @@ leave out was chosen, and is listed below.
      - States
      - Run time
    * - Bank pipeline, revision A
-     - merged detection lost (expected)
-     - 1,317
+     - merged detection lost (expected), at the array invariant after five
+       edges
+     - 1,753
      - under 1 s
    * - Bank pipeline, revision B
      - no error
      - 175,936
-     - 4 s
+     - 6 s
    * - Configuration and status crossing
      - no error
      - 403,440
-     - 4 s
+     - 5 s
 
 Bank pipeline
 ~~~~~~~~~~~~~
@@ -703,7 +710,7 @@ or doubled), that detections issue and sweeps return in order, that no queued
 detection waits more than eight edges, and that the pipeline can always
 drain.
 
-We had to decide the following:
+The model makes these choices:
 
 * One counter per word. The counter select never takes part in forwarding or
   in the merge, so a second counter would only double the states.
@@ -742,7 +749,7 @@ fall (which would lose a snapshot), that the core's copy equals the register
 15 ``ahb_hclk`` cycles after the last write and the release of both resets,
 and that the copies can always come to agree.
 
-We had to decide the following:
+The model makes these choices:
 
 * The value has two states, which is enough to tell which write arrived.
 * The status data is the fresh-reset flag alone, because the counters never

@@ -1,9 +1,15 @@
-# Protocol models, run outside CI
+# Protocol models, run in the landing tests
 
 RUMUR ?= rumur
 MODEL_CC ?= gcc
 MODEL_BUILD := $(BUILD)/model/murphi
-MODEL_THREADS := 4
+# One thread: the verifier then searches breadth first, so a run repeats
+# exactly and the first error it reports is the shortest trace. With four
+# threads the order of the search varied from run to run, and revision A
+# stopped either at the array invariant (five edges: a detection, the sweep
+# of its word merging it, read, modify, write) or, deeper, at the sweep
+# assertion of the next sweep of the same word; both are the same loss.
+MODEL_THREADS := 1
 MODEL_TIME_LIMIT := 300
 
 .PHONY: model model-bank-a model-bank-b model-crossing

@@ -53,6 +53,11 @@ Closed:
   partition's clear address, clears the same words in another order and is
   equivalent at every port (run record Surviving mutants of the sign-off
   mutant check).
+* The protocol models: revision A's bank pipeline loses the merged
+  detection at the array invariant, revision B's and the configuration
+  crossing pass. They run on one thread, so that the search is breadth first
+  and repeats exactly, and are part of the landing tests (specification,
+  section Protocol models).
 
 Open:
 
@@ -71,12 +76,6 @@ Open:
   those layers unchanged.
 * The SRAM's Liberty view is typical only, so every figure on an SRAM path
   is an estimate (integration notes, section Revisions).
-* `make model-bank-a` fails: the Murphi model of revision A's bank
-  pipeline stops at its assertion that a swept word equals the counts issued
-  before the sweep, not at the array invariant that the target looks for.
-  It still shows revision A failing, as it must; which of the two should
-  fire first has not been worked out. The target is outside the landing
-  tests.
 * The locked `cells` limits (44,000 and 32,000) are twice the
   requirements' estimates (22,000 and 16,000). The table below compares
   against the estimates.
@@ -137,13 +136,13 @@ verdict `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing tests that `.ci/run` calls: design, bench, coverage and mutant checks of both levels, the partition's flow through global placement with its placed checks and equivalence with the RTL, early sign-off of both levels, the floorplan and scan target checks, and the reference model's tests (about 10 minutes) |
+| `make test` | the landing tests that `.ci/run` calls: design, bench, coverage and mutant checks of both levels, the partition's flow through global placement with its placed checks and equivalence with the RTL, early sign-off of both levels, the floorplan and scan target checks, the reference model's tests and the protocol models (about 10 minutes) |
 | `make all` | every result from committed files: both levels of both revisions to GDS, the pictures and the hand-off views |
 | `make signoff` | both levels of both revisions through the sign-off command, one at a time, and the project's own checks on both revisions (flat timing, clock insertion and skew, SLVT share, scan shift, reset of control outputs, equivalence of the final netlists, and revision B's routing, base-layer, proof and bench checks); `SIGNOFF_FLAGS=--release` makes it the release run |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and mode constraints of each level and revision under `build/handoff` |
 | `make spare-map`, `make pin-order` | the spare map and pin order tables in doc/generated, from the final databases |
 | `make bench`, `make bench-four-state` | the testbench runs in Verilator and in the four-state simulator |
-| `make model` | the protocol models (outside CI) |
+| `make model` | the protocol models |
 
 `build/` may be a link to a folder on a larger disk. Every stage is redone
 when the content of its inputs changes, never for a date.
