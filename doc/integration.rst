@@ -168,8 +168,13 @@ Hand-off views
 
 Both revisions are delivered. ``make handoff`` gathers the views of each
 level and revision under ``build/handoff/LEVEL`` and
-``build/handoff/LEVEL_revb``. The partitions' and the top's SPEF serve every
-corner, since the kit has one set of extraction rules.
+``build/handoff/LEVEL_revb``, each folder with ``manifest.tsv``, which
+gives every file's size and SHA-256. The partitions' and the top's SPEF
+serve every corner, since the kit has one set of extraction rules. Each
+Liberty view was written in a session of its own, with only that corner's
+libraries loaded, and from the constraints without the clock port's driving
+cell, so that the fast view carries the fast clock-to-output and no arc
+carries the driver's delay.
 
 Revisions
 ---------

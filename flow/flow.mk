@@ -228,22 +228,6 @@ $(TOP_LIB_SS): $(STAMPS)/top.views.sha
 	    || { tail -20 $(TOP_VIEWS)/views_$$corner.log; exit 1; }; \
 	done
 
-# Hand-off views of both levels
-# GDS, abstract, one Liberty a corner, netlist, parasitics and the sign-off
-# constraints of each mode, gathered under build/handoff/LEVEL.
-HANDOFF := $(BUILD)/handoff
-.PHONY: handoff
-handoff: $(PARTITION_LIB_SS) $(TOP_LIB_SS) \
-  $(BUILD)/flim_partition/final/flim_partition.gds $(BUILD)/flim_top/final/flim_top.gds
-	@for level in flim_partition flim_top; do \
-	  rm -rf $(HANDOFF)/$$level && mkdir -p $(HANDOFF)/$$level && \
-	  cp $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.v $(BUILD)/$$level/final/$$level.spef \
-	    $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_SS.lib \
-	    $(BUILD)/$$level/views/$${level}_TT.lib $(BUILD)/$$level/views/$${level}_FF.lib \
-	    constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/ && \
-	  echo "$$level: $$(ls $(HANDOFF)/$$level | tr '\n' ' ')"; \
-	done
-
 # Routing for the metal-only revision
 # No net of a spare or tie cell and no bank increment enable may take M1
 # wire, so that the revision can rewire every such pin at V1 and above. The

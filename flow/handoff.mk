@@ -1,4 +1,4 @@
-# Hand-off tables of both levels, and revision B's hand-off views
+# Hand-off tables and views of both levels and both revisions
 
 HANDOFF_LEVELS := flim_partition flim_top
 GENERATED := doc/generated
@@ -85,28 +85,42 @@ pin-order-case: $(HANDOFF_DEFS)
 	  || { echo "pin order check failed, but not on the moved pin"; tail -5 $(PIN_CASE)/check.log; exit 1; }
 	@echo "pin order check caught the moved pin"
 
-# Revision B's hand-off views
-# The same set as revision A's, in build/handoff/LEVEL_revb, with a manifest
-# of each file's size and SHA-256.
+# Hand-off views of both revisions
+# GDS, abstract, one Liberty a corner, netlist, parasitics and the sign-off
+# constraints of each mode, gathered under build/handoff/LEVEL (revision A)
+# and build/handoff/LEVEL_revb, each folder with a manifest of every file's
+# size and SHA-256.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_A_flim_partition = $(addprefix $(BUILD)/flim_partition/final/flim_partition.,gds v spef) \
+  $(addprefix $(PARTITION_VIEWS)/flim_partition,.lef _SS.lib _TT.lib _FF.lib) \
+  constraints/flim_partition.func.sdc constraints/flim_partition.shift.sdc
+HANDOFF_A_flim_top = $(addprefix $(BUILD)/flim_top/final/flim_top.,gds v spef) \
+  $(addprefix $(TOP_VIEWS)/flim_top,.lef _SS.lib _TT.lib _FF.lib) \
+  constraints/flim_top.func.sdc constraints/flim_top.shift.sdc
 HANDOFF_REVB_flim_partition = $(addprefix $(PARTITION_REVB_FINAL)/flim_partition.,gds v spef) \
   $(addprefix $(PARTITION_REVB_VIEWS)/flim_partition,.lef _SS.lib _TT.lib _FF.lib) \
   constraints/flim_partition.func.sdc constraints/flim_partition.shift.sdc
 HANDOFF_REVB_flim_top = $(addprefix $(REVB_DIR)/final/flim_top.,gds v spef) \
   $(addprefix $(REVB_VIEWS)/flim_top,.lef _SS.lib _TT.lib _FF.lib) \
   constraints/flim_top.func.sdc constraints/flim_top.shift.sdc
+$(TOP_VIEWS)/flim_top.lef $(TOP_VIEWS)/flim_top_TT.lib $(TOP_VIEWS)/flim_top_FF.lib: $(TOP_LIB_SS)
 $(REVB_VIEWS)/flim_top.lef $(REVB_VIEWS)/flim_top_TT.lib $(REVB_VIEWS)/flim_top_FF.lib: $(REVB_TOP_LIB_SS)
 
-# $(1) level
-define gather_revb
-	@rm -rf $(HANDOFF)/$(1)_revb && mkdir -p $(HANDOFF)/$(1)_revb
-	@cp $(HANDOFF_REVB_$(1)) $(HANDOFF)/$(1)_revb/
-	@cd $(HANDOFF)/$(1)_revb && { printf 'file\tbytes\tsha256\n'; \
-	  sha256sum $(notdir $(HANDOFF_REVB_$(1))) | while read -r sum file; do printf '%s\t%s\t%s\n' "$$file" "$$(stat -c %s "$$file")" "$$sum"; done; \
+# $(1) folder under build/handoff, $(2) files
+define gather_views
+	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
+	@cp $(2) $(HANDOFF)/$(1)/
+	@cd $(HANDOFF)/$(1) && { printf 'file\tbytes\tsha256\n'; \
+	  sha256sum $(notdir $(2)) | while read -r sum file; do printf '%s\t%s\t%s\n' "$$file" "$$(stat -c %s "$$file")" "$$sum"; done; \
 	} > manifest.tsv
-	@echo "$(1)_revb: $$(ls $(HANDOFF)/$(1)_revb | tr '\n' ' ')"
+	@echo "$(1): $$(ls $(HANDOFF)/$(1) | tr '\n' ' ')"
 endef
 
-handoff: handoff-revb
+.PHONY: handoff handoff-a
+handoff: handoff-a handoff-revb
+handoff-a: $(HANDOFF_A_flim_partition) $(HANDOFF_A_flim_top)
+	$(call gather_views,flim_partition,$(HANDOFF_A_flim_partition))
+	$(call gather_views,flim_top,$(HANDOFF_A_flim_top))
 handoff-revb: $(HANDOFF_REVB_flim_partition) $(HANDOFF_REVB_flim_top)
-	$(call gather_revb,flim_partition)
-	$(call gather_revb,flim_top)
+	$(call gather_views,flim_partition_revb,$(HANDOFF_REVB_flim_partition))
+	$(call gather_views,flim_top_revb,$(HANDOFF_REVB_flim_top))
