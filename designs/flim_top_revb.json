@@ -62,8 +62,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +rev=B",
-      "+test=banks +rev=B",
-      "+test=queues +rev=B",
+      "+test=banks +rev=B +then=merge",
+      "+test=queues +rev=B +then=low_counts",
       "+test=ahb +rev=B",
       "+test=reset_traffic +rev=B",
       "+test=reset_config +rev=B",

@@ -77,20 +77,27 @@ eco-rewire-case: $(BUILD)/flim_partition/synth/synth.v eco/rewire_merge.py
 	@echo "rewire stopped at the bank without its enable port"
 
 # Testbench of revision B
-# The patched bench on the patched RTL runs every run of the bench and the
-# merge case in its revision B mode. The case runs the same bench on the
-# frozen RTL, where the merge case must fail.
+# The patched bench on the patched RTL runs every run of revision B's bench,
+# as its design files list them for sign-off, and then each directed case
+# alone. Revision B's directed cases ride on two of the twelve runs
+# (+then=merge after banks, +then=low_counts after queues), which
+# eco/bench_runs.py checks. The case runs the merge case, alone and on its
+# run, on revision B's RTL with revision A's bank (change 1 undone, change 2
+# kept), so that only the merge can fail it, and each must fail there; a
+# design file whose runs lack the merge case must stop the run list.
 ECO_BENCH := $(ECO_DIR)/bench
-ECO_BENCH_RUNS = $(BENCH_RUNS) test=merge
+REVB_DESIGN_FILES := designs/flim_partition_revb.json designs/flim_top_revb.json
+ECO_CASE_RUNS := test=merge test=banks,then=merge
 
 .PHONY: bench-revb bench-revb-case
 
 $(ECO_BENCH)/revision_b/files.f: $(ECO_RTL_DIR)/.patched $(BENCH_FILELIST)
 	@mkdir -p $(@D)
 	sed 's|^|$(ECO_RTL_DIR)/|' $(BENCH_FILELIST) > $@
-$(ECO_BENCH)/revision_a/files.f: $(ECO_RTL_DIR)/.patched $(BENCH_FILELIST) $(wildcard rtl/*.sv)
+$(ECO_BENCH)/without_change_1/files.f: $(ECO_RTL_DIR)/.patched $(BENCH_FILELIST) rtl/flim_bank.sv
 	@mkdir -p $(@D)
-	sed 's|^tb/|$(ECO_RTL_DIR)/tb/|' $(BENCH_FILELIST) > $@
+	sed -e 's|^|$(ECO_RTL_DIR)/|' -e 's|^$(ECO_RTL_DIR)/rtl/flim_bank.sv$$|rtl/flim_bank.sv|' $(BENCH_FILELIST) > $@
+	grep -qx 'rtl/flim_bank.sv' $@
 
 $(ECO_BENCH)/%/obj/Vflim_tb: $(ECO_BENCH)/%/files.f
 	$(BENCH_SIM) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
@@ -116,17 +123,24 @@ define eco_bench_runs
 endef
 
 bench-revb: $(ECO_BENCH)/revision_b/obj/Vflim_tb
-	$(call eco_bench_runs,revision_b,$(ECO_BENCH_RUNS))
+	$(PYTHON) eco/bench_runs.py $(REVB_DESIGN_FILES) > $(ECO_BENCH)/revision_b/runs.txt
+	$(call eco_bench_runs,revision_b,$$(cat $(ECO_BENCH)/revision_b/runs.txt) test=merge test=low_counts)
 
-bench-revb-case: $(ECO_BENCH)/revision_a/obj/Vflim_tb
-	@if $(MAKE) --no-print-directory eco-bench-runs-revision-a; then \
-	  echo "revision B bench passed the merge case on the frozen RTL"; exit 1; fi
-	@grep -q 'detections lost\|expected early' $(ECO_BENCH)/revision_a/test=merge.log \
-	  || { echo "revision B bench failed the frozen RTL for another reason"; exit 1; }
-	@echo "revision B bench caught the merged detection lost by the frozen RTL"
-.PHONY: eco-bench-runs-revision-a
-eco-bench-runs-revision-a:
-	$(call eco_bench_runs,revision_a,test=merge)
+bench-revb-case: $(ECO_BENCH)/without_change_1/obj/Vflim_tb
+	@for run in $(ECO_CASE_RUNS); do \
+	  if $(MAKE) --no-print-directory eco-bench-runs-without-change-1 ECO_CASE_RUN=$$run; then \
+	    echo "revision B bench passed $$run without change 1"; exit 1; fi; \
+	  grep -q 'detections lost\|expected early' "$(ECO_BENCH)/without_change_1/$$run.log" \
+	    || { echo "revision B bench failed $$run without change 1 for another reason"; exit 1; }; \
+	done
+	@echo "revision B bench caught the merged detection lost without change 1, alone and on its run"
+	@sed 's/ +then=merge//' designs/flim_partition_revb.json > $(ECO_BENCH)/no_merge_case.json
+	@if $(PYTHON) eco/bench_runs.py $(ECO_BENCH)/no_merge_case.json > /dev/null 2>&1; then \
+	  echo "bench run list passed a design file without the merge case"; exit 1; fi
+	@echo "bench run list stopped a design file without the merge case"
+.PHONY: eco-bench-runs-without-change-1
+eco-bench-runs-without-change-1:
+	$(call eco_bench_runs,without_change_1,$(ECO_CASE_RUN))
 
 # Metal-only partition
 # The stage rewires spares on revision A's final database and routes only the

@@ -171,13 +171,17 @@ eco-invalid-case-revision-a: eco-invalid-start-proof $(REVB_DIR)/final/flim_top.
 	  $(REVB_DIR)/case_revision_a/report.json
 
 # Low-count test on the patched bench
-# It must pass on revision B's RTL and fail on revision A's, both read
-# against the reference with revision B's rule.
+# It must pass on revision B's RTL and fail on revision B's RTL with revision
+# A's lifetime lane (change 2 undone, change 1 kept), both read against the
+# reference with revision B's rule, alone and on the run that carries it in
+# sign-off's bench (after queues).
 REVB_BENCH := $(REVB_DIR)/bench
-$(REVB_BENCH)/%/obj/Vflim_tb: $(REVB_RTL_DIR)/.patched
+$(REVB_BENCH)/%/obj/Vflim_tb: $(REVB_RTL_DIR)/.patched rtl/flim_lifetime_lane.sv
 	@mkdir -p $(REVB_BENCH)/$*
 	@if [ $* = revision_b ]; then sed 's|^|$(REVB_RTL_DIR)/|' $(REVB_RTL_DIR)/tb/flim_tb.f; \
-	else sed 's|^tb/flim|$(REVB_RTL_DIR)/tb/flim|' $(REVB_RTL_DIR)/tb/flim_tb.f; fi > $(REVB_BENCH)/$*/files.f
+	else sed -e 's|^|$(REVB_RTL_DIR)/|' -e 's|^$(REVB_RTL_DIR)/rtl/flim_lifetime_lane.sv$$|rtl/flim_lifetime_lane.sv|' \
+	  $(REVB_RTL_DIR)/tb/flim_tb.f; fi > $(REVB_BENCH)/$*/files.f
+	@[ $* = revision_b ] || grep -qx 'rtl/flim_lifetime_lane.sv' $(REVB_BENCH)/$*/files.f
 	$(BENCH_SIM) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  -j $(BENCH_THREADS) --top-module flim_tb -f $(REVB_BENCH)/$*/files.f -Mdir $(@D) \
 	  > $(REVB_BENCH)/$*/build.log 2>&1 || { tail -30 $(REVB_BENCH)/$*/build.log; exit 1; }
@@ -188,11 +192,15 @@ bench-revb-invalid: eco-invalid-rtl $(REVB_BENCH)/revision_b/obj/Vflim_tb
 	@[ "$$(grep -v '^- ' $(REVB_BENCH)/revision_b/low_counts.log | tail -1)" = "BENCH PASS" ] \
 	  && ! grep -q 'BENCH FAIL\|%Error' $(REVB_BENCH)/revision_b/low_counts.log
 
-bench-revb-invalid-case: eco-invalid-rtl $(REVB_BENCH)/revision_a/obj/Vflim_tb
-	@$(REVB_BENCH)/revision_a/obj/Vflim_tb +test=low_counts +rev=B +period_ns=$(BENCH_PERIOD_NS) > $(REVB_BENCH)/revision_a/low_counts.log 2>&1 || true
-	@grep -m 3 'BENCH FAIL' $(REVB_BENCH)/revision_a/low_counts.log \
-	  || { echo "low-count test passed on revision A's RTL"; exit 1; }
-	@echo "low-count test fails on revision A's RTL, as it must"
+bench-revb-invalid-case: eco-invalid-rtl $(REVB_BENCH)/without_change_2/obj/Vflim_tb
+	@for run in low_counts queues_then_low_counts; do \
+	  args="+test=$$run"; [ $$run = queues_then_low_counts ] && args="+test=queues +then=low_counts"; \
+	  $(REVB_BENCH)/without_change_2/obj/Vflim_tb $$args +rev=B +period_ns=$(BENCH_PERIOD_NS) \
+	    > $(REVB_BENCH)/without_change_2/$$run.log 2>&1 || true; \
+	  grep -m 3 'BENCH FAIL.*code [0-9]' $(REVB_BENCH)/without_change_2/$$run.log \
+	    || { echo "low-count test ($$args) passed without change 2, or failed for another reason"; exit 1; }; \
+	done
+	@echo "low-count test fails without change 2, alone and on its run, as it must"
 
 # Sign-off of the top of revision B
 signoff-flim_top_revb-partial: $(REVB_DIR)/final/flim_top.def eco-invalid-rtl

@@ -15,7 +15,10 @@ flim_partition,synth_cells,17674
 flim_partition,timed_endpoints,16511
 flim_partition,wire_length_um,120690
 flim_partition_revb,bench_events_per_cycle,32
+flim_partition_revb,bench_low_count_pixels,229
+flim_partition_revb,bench_merges,64
 flim_partition_revb,bench_pinned_events_per_cycle,3.9377
+flim_partition_revb,bench_random_valid_pixels,240
 flim_partition_revb,bench_readout_cycles,8192
 flim_partition_revb,cell_area_um2,2910.96
 flim_partition_revb,core_area_um2,6608.49
@@ -46,7 +49,10 @@ flim_top,synth_cells,17703
 flim_top,timed_endpoints,28484
 flim_top,wire_length_um,230981
 flim_top_revb,bench_events_per_cycle,32
+flim_top_revb,bench_low_count_pixels,229
+flim_top_revb,bench_merges,64
 flim_top_revb,bench_pinned_events_per_cycle,3.9377
+flim_top_revb,bench_random_valid_pixels,240
 flim_top_revb,bench_readout_cycles,8192
 flim_top_revb,cell_area_um2,3748.08
 flim_top_revb,core_area_um2,102002

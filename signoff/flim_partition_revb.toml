@@ -1,5 +1,9 @@
 include = "signoff/flim_partition.limits.toml"
 design = "designs/flim_partition_revb.json"
+# Revision B's directed cases ride on two of the bench's twelve runs in the
+# design file: the merge case after banks (+then=merge) and the low-count
+# pixels after queues (+then=low_counts), each after a frame that empties
+# the arrays.
 
 # The synthesized netlist with each bank's increment enable rewired, which
 # the routed revision B must equal
@@ -53,31 +57,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after the first placement"
-
-# The merge case, beside the twelve runs that the design file allows
-[[extra_bench]]
-top = "flim_tb"
-files = [
-  "build/eco/revision_b/rtl/flim_sync.sv",
-  "build/eco/revision_b/rtl/flim_reset_sync.sv",
-  "build/eco/revision_b/rtl/flim_handshake_tx.sv",
-  "build/eco/revision_b/rtl/flim_handshake_rx.sv",
-  "build/eco/revision_b/rtl/flim_ahb_regs.sv",
-  "build/eco/revision_b/rtl/flim_core_status.sv",
-  "build/eco/revision_b/rtl/flim_event_counter.sv",
-  "build/eco/revision_b/rtl/flim_sweep_bus.sv",
-  "build/eco/revision_b/rtl/flim_gather.sv",
-  "build/eco/revision_b/rtl/flim_log2.sv",
-  "build/eco/revision_b/rtl/flim_divider.sv",
-  "build/eco/revision_b/rtl/flim_lifetime_lane.sv",
-  "build/eco/revision_b/rtl/flim_out_buffer.sv",
-  "build/eco/revision_b/rtl/flim_top.sv",
-  "build/eco/revision_b/tb/flim_tb_pkg.sv",
-  "build/eco/revision_b/tb/flim_ahb_checker.sv",
-  "build/eco/revision_b/tb/flim_axis_checker.sv",
-  "build/eco/revision_b/tb/flim_tb.sv",
-]
-plusargs = ["+test=merge +rev=B"]
 
 # Metal-only: every cell, and every layer through M1, as in revision A.
 # Sign-off compares only the routing and cut layers of the database, so V0

@@ -1,5 +1,9 @@
 include = ["signoff/flim_top.limits.toml", "signoff/flim_top.power.toml"]
 design = "designs/flim_top_revb.json"
+# Revision B's directed cases ride on two of the bench's twelve runs in the
+# design file: the merge case after banks (+then=merge) and the low-count
+# pixels after queues (+then=low_counts), each after a frame that empties
+# the arrays.
 
 # The patched RTL synthesized with revision A's settings, against which the
 # rewired and routed netlist is proved
@@ -45,18 +49,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and the strip's chains are stitched after the first placement"
-
-# The low-count pixels of change 2, beside the twelve runs that the design
-# file allows
-[[extra_bench]]
-top = "flim_tb"
-files = [
-  "build/eco/revision_b/tb/flim_tb_pkg.sv",
-  "build/eco/revision_b/tb/flim_ahb_checker.sv",
-  "build/eco/revision_b/tb/flim_axis_checker.sv",
-  "build/eco/revision_b/tb/flim_tb.sv",
-]
-plusargs = ["+test=low_counts +rev=B"]
 
 # Bus inputs that the register file does not read
 [[allow]]
