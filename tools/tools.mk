@@ -21,6 +21,12 @@ define run_synthesis
 	@grep -E 'FLOW-04[0-9]|ERROR' $(1)/synth.log || true
 endef
 
+# Router summaries
+# $(call groute_summary,LOG) prints the global router's overflow and tightest
+# area; $(call route_summary,LOG) the detailed router's last violation counts.
+groute_summary = grep -h 'GRT-9038\|GRT-9011' $(1) || true
+route_summary = grep -h 'DRT-9[0-9]*\].*violation' $(1) | tail -2 || true
+
 # Four-state simulation
 # $(call simulate,FILE LIST,TOP,PLUSARGS) compiles and runs in one call and
 # exits 1 on $$error or a failed assertion.
