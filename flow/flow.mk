@@ -161,11 +161,11 @@ $(BUILD)/$(1)/route/5_cts.odb: $(STAMPS)/$(1).cts.sha
 	@cat $(BUILD)/$(1)/route/reports/corners.txt
 $(BUILD)/$(1)/route/6_groute.odb: $(STAMPS)/$(1).groute.sha
 	$$(call run_route_stage,$(1),groute)
-	@grep -h 'GRT-9038\|GRT-9011' $(BUILD)/$(1)/route/groute.log || true
+	@$$(call groute_summary,$(BUILD)/$(1)/route/groute.log)
 	@cat $(BUILD)/$(1)/route/reports/corners.txt
 $(BUILD)/$(1)/route/7_route.odb: $(STAMPS)/$(1).route.sha
 	$$(call run_route_stage,$(1),route)
-	@grep -h 'DRT-9[0-9]*\].*violation' $(BUILD)/$(1)/route/route.log | tail -2 || true
+	@$$(call route_summary,$(BUILD)/$(1)/route/route.log)
 $(BUILD)/$(1)/final/$(1).def: $(STAMPS)/$(1).final.sha
 	$$(call run_route_stage,$(1),final)
 	@cat $(BUILD)/$(1)/route/reports/corners.txt

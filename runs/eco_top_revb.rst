@@ -66,17 +66,15 @@ Checks
 * ``check-base-layers-flim_top_revb``: every GDS layer below V1 against the
   start's, 21 layers compared, 0 differ.
 * ``equivalence-final-flim_top_revb``: the final netlist against the patched
-  RTL, partitions as boxes, guided by the patched RTL's own synthesis::
-
-    Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free
+  RTL, partitions as boxes, guided by the patched RTL's own synthesis:
+  proved equal (exit 0), with registers free.
 
 * ``eco-invalid-case-revision-a`` must find a difference. Against revision
   A's RTL directly the checker gave no answer (exit 2, no relation between
   the registers), in every mode tried. The case therefore proves the start
   netlist equal to revision A's RTL (exit 0) and then compares revision B's
-  netlist with it register by register::
+  netlist with it register by register. A difference was proved (exit 1)::
 
-    Verdict: NOT-EQUIVALENT (exit 1)
     eco invalid case: differences at g_lane[0].u_lane.invalid_2$_DFF_P_:data,
     g_lane[1].u_lane.invalid_2$_DFF_P_:data
 

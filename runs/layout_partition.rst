@@ -40,10 +40,10 @@ partition.
 SRAM pin access
 ---------------
 
-The first detailed route stopped before it began::
-
-    [ERROR DRT-0073] No access point for g_bank\[3\].u_bank.u_sram.u_macro/rdata_out[0]
-    (fakeregfile_128x64). 840 pins have none (... FN: 4 ...)
+The first detailed route stopped before it began: the router found no
+access point on 840 SRAM pins, the first of them ``rdata_out[0]`` of
+``g_bank[3].u_bank.u_sram.u_macro`` (the router's own lines are among the
+log excerpts in the tools' notes).
 
 All 840 pins belonged to the four mirrored SRAMs of the west column. Their
 pins are 24 nm squares on M4, and once mirrored none of them held a crossing

@@ -11,10 +11,9 @@ about two minutes at four threads, half of it in detailed routing.
 Partition pins on the tracks
 ----------------------------
 
-The first detailed route found no access to 924 partition pins::
-
-    [ERROR DRT-0073] No access point for u_part0/swp_rdata[0] (flim_partition).
-    924 pins have none (flim_partition/core_clk N: 6, ...)
+The first detailed route found no access point on 924 partition pins, the
+first of them ``u_part0/swp_rdata[0]`` (the router's own lines are among
+the log excerpts in the tools' notes).
 
 Only u_part2 and u_part6 routed. A partition's pins lie on its own M5
 tracks, and those meet the top's only where the partition starts on a

@@ -30,11 +30,14 @@ Own checks of both revisions, from the run's log::
     SCAN PASS 8 chains, longest 381 flops                                                                                (A and B)
     SCAN PASS 16 chains, longest 3048 flops, chains 0 to 7 through u_part0 to u_part7 in order                           (A and B)
     RESET X PASS 414 core_clk and 101 ahb_hclk cycles checked                                                            (RTL and netlists, A and B)
-    Verdict: EQUIVALENT (exit 0)                                  (A's final netlists, B's routed partition and top against the patched RTL)
+    equivalence: proved equal, exit 0                             (A's final netlists, B's routed partition and top against the patched RTL)
     base layers: 20 layers compared, 0 differ                     (B against A, partition)
     base layers: 21 layers compared, 0 differ                     (B against A, top)
     eco routing: no M1 wire on these nets                          (B: 943 nets in the partition, 559 in the top)
     spares: committed tables match the layouts; pins: committed tables match the layouts
+
+The equivalence line gives the checker's verdict in other words; its own
+line is among the log excerpts in the tools' notes.
 
 Revision B's directed runs passed on B's RTL (the merge case in every bank,
 64 merges; the low-count pixels and their random neighbours), and each

@@ -35,7 +35,10 @@ Own checks, from the run's log::
     SCAN PASS 8 chains, longest 381 flops
     SCAN PASS 16 chains, longest 3048 flops, chains 0 to 7 through u_part0 to u_part7 in order
     RESET X PASS 414 core_clk and 101 ahb_hclk cycles checked     (RTL and final netlists)
-    Verdict: EQUIVALENT (exit 0)                                   (both final netlists)
+    equivalence: proved equal, exit 0                              (both final netlists)
+
+The equivalence line gives the checker's verdict in other words; its own
+line is among the log excerpts in the tools' notes.
 
 Each check's must-fail case failed as it must (a third SLVT, clocks past
 the insertion and skew limits, a broken chain, an unknown ``frm_busy``, lanes
