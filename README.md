@@ -22,15 +22,19 @@ tools behind each step.
 
 ## Status
 
-Release 1.0 is commit 623be95. It holds two revisions of the block, and both
+Release 1.1 is commit bea8400. It holds two revisions of the block, and both
 are signed off: one `make signoff SIGNOFF_FLAGS=--release` from a clean
 clone of that commit rebuilt both levels of revision A from committed files,
 made revision B from A's routed databases, and gave SIGNOFF PASS with
 `--release` on all four configurations (`flim_partition`,
-`flim_top`, `flim_partition_revb`, `flim_top_revb`). The project's own
-checks passed on the layouts of both revisions in the same run. The verdict
-lines and the run's time are in the run record Release 1.0. signoff/pending is
-empty.
+`flim_top`, `flim_partition_revb`, `flim_top_revb`), with revision B's
+directed cases inside the signed-off bench. The project's own checks passed
+on the layouts of both revisions in the same run. The verdict lines and the
+run's time are in the run record Release 1.1. Release 1.0 (commit 623be95)
+had the same layouts and figures, with B's directed cases outside its
+sign-off (run record Release 1.0). signoff/pending is empty. The commits
+after bea8400 change documents, the tools' notes and where the flow's router
+summaries come from; a rebuild at a569a09 gave the same databases.
 
 Closed:
 
@@ -53,6 +57,11 @@ Closed:
   partition's clear address, clears the same words in another order and is
   equivalent at every port (run record Surviving mutants of the sign-off
   mutant check).
+* Revision B's directed cases, the merge case in every bank and the
+  low-count pixels, run inside the twelve runs of B's sign-off bench (after
+  banks and after queues), so the release signs them off; each fails on B's
+  RTL with its change undone (run record Revision B's directed cases in the
+  signed-off bench).
 * The protocol models: revision A's bank pipeline loses the merged
   detection at the array invariant, revision B's and the configuration
   crossing pass. They run on one thread, so that the search is breadth first
@@ -63,12 +72,6 @@ Open:
 
 * The top's survivor stands as a survivor; it was shown equivalent by
   reasoning and a lockstep simulation, not by a formal proof.
-* Revision B's directed runs (the merge case in every bank, the low-count
-  pixels) are extra benches in B's sign-off configurations, since the bench
-  already has the twelve runs that the sign-off command allows. The sign-off
-  command leaves extra benches out of a release, so in the release run they
-  ran as the project's own targets (`make bench-revb`,
-  `make bench-revb-invalid`, each with a case that fails on A's RTL).
 * The `[frozen]` tables of revision B list the rerouted nets whose V1 cuts
   moved along their cell pins, since the sign-off command counts each V1 cut
   as an M1 change. A comparison of every GDS layer below V1 as a mask
@@ -82,7 +85,7 @@ Open:
 
 ## Targets and results
 
-Every figure comes from the release run of commit 623be95 (the sign-off
+Every figure comes from the release run of commit bea8400 (the sign-off
 command's whole runs and the project's own checks), unless a row says
 otherwise. Revision B's figures equal A's wherever the table gives one value.
 SS is 0.63 V and 100 C, FF the fast corner, both with 5% OCV, 30 ps setup
@@ -111,6 +114,7 @@ and 8 ps hold uncertainty.
 | Cells (estimate) | 22,000 and 16,000 | 21,865 | 25,331 | sign-off `placement` |
 | Outline | 9,807 and 103,717 um2 | 69.984 x 140.130 um | 631.800 x 164.160 um | sign-off `goals` |
 | Frozen against A (revision B) | no cell added, removed, moved or resized | 0 / 0 / 0 / 0, 24 nets rerouted | 0 / 0 / 0 / 0, 42 nets rerouted | sign-off `frozen`, `goals` |
+| Revision B's directed cases | pass, inside the twelve signed-off runs | 64 merges; 229 pixels under 16 counts, 240 valid | the same runs | sign-off `bench` of the B configurations |
 | Function checks | pass | bench, coverage 100%, mutants 30/30 and 20/20 | bench, coverage 100%, mutants 29/30 and 20/20 | sign-off `bench`, `coverage`, `mutants` |
 | Scan chains | 8 and 16, every chain shifts | 8 chains of 380 or 381 | 16 chains, 201 to 3,048 flops | `make checks-scan` |
 
@@ -129,7 +133,8 @@ repair, which is why it is over its 16,000-cell estimate.
 
 The tools that the build needs are the ASAP7 platform of
 OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD and OpenSTA, KLayout,
-Verilator, Python 3 with pytest, the synthesis, place-and-route,
+Verilator, Rumur and a C compiler for the protocol models, Python 3 with
+pytest, the synthesis, place-and-route,
 simulation and equivalence tools named in tools/README.rst, and the
 machine's `signoff` command, which is the project's sign-off. Only its
 verdict `SIGNOFF PASS` counts as signed off.
@@ -139,7 +144,7 @@ verdict `SIGNOFF PASS` counts as signed off.
 | `make test` | the landing tests that `.ci/run` calls: design, bench, coverage and mutant checks of both levels, the partition's flow through global placement with its placed checks and equivalence with the RTL, early sign-off of both levels, the floorplan and scan target checks, the reference model's tests and the protocol models (about 10 minutes) |
 | `make all` | every result from committed files: both levels of both revisions to GDS, the pictures and the hand-off views |
 | `make signoff` | both levels of both revisions through the sign-off command, one at a time, and the project's own checks on both revisions (flat timing, clock insertion and skew, SLVT share, scan shift, reset of control outputs, equivalence of the final netlists, and revision B's routing, base-layer, proof and bench checks); `SIGNOFF_FLAGS=--release` makes it the release run |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and mode constraints of each level and revision under `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and mode constraints of each level and revision under `build/handoff`, each folder with a manifest of sizes and SHA-256 |
 | `make spare-map`, `make pin-order` | the spare map and pin order tables in doc/generated, from the final databases |
 | `make bench`, `make bench-four-state` | the testbench runs in Verilator and in the four-state simulator |
 | `make model` | the protocol models |
