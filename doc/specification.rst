@@ -662,8 +662,8 @@ Protocol models
 
 Two Murphi models check the rules whose ordering is the block's main risk.
 ``make model`` generates each verifier, compiles it at ``-O2 -mcx16`` and runs
-it on one thread, as part of the landing tests, and fails if a verifier runs
-past five minutes. One thread keeps the search breadth first, so that a run
+it on one thread, outside CI, and fails if a verifier runs past five
+minutes. One thread keeps the search breadth first, so that a run
 repeats exactly and revision A's model reports its shortest error trace; on
 four threads the search order varied and revision A's model sometimes
 stopped first at the sweep assertion of a later sweep of the same word.
@@ -710,7 +710,7 @@ or doubled), that detections issue and sweeps return in order, that no queued
 detection waits more than eight edges, and that the pipeline can always
 drain.
 
-The model makes these choices:
+We had to decide the following:
 
 * One counter per word. The counter select never takes part in forwarding or
   in the merge, so a second counter would only double the states.

@@ -1,4 +1,4 @@
-# Protocol models, run in the landing tests
+# Protocol models, run outside CI
 
 RUMUR ?= rumur
 MODEL_CC ?= gcc
