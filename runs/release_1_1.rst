@@ -126,4 +126,5 @@ with an empty build folder and an empty HOME: 12 passed, 0 failed, in 522 s
 at commit 463d74f and in 579 s at commit a569a09. The limit is 20 minutes.
 The commit after this record takes the protocol models out of the landing
 tests again, since the requirements keep ``make model`` outside CI; they
-still run on one thread.
+still run on one thread. At that commit, f1b54c9, ``.ci/run`` in a fresh
+clone passed 11 of 11 steps in 592 s.
