@@ -65,6 +65,7 @@ include tools/tools.mk
 -include tb/bench.mk
 -include model/model.mk
 -include $(sort $(wildcard eco/*.mk))
+-include fast/fast.mk
 -include flow/handoff.mk
 -include checks/checks.mk
 -include checks/scan.mk

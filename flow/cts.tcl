@@ -6,16 +6,19 @@ load_stage $::env(PLACED)/4_place.odb
 # Increment enables
 # Synthesis gives each bank's increment enable the name of a plain wire. The
 # metal-only revision rewires exactly these nets, so they take the name of
-# the RTL's net, read from the instance of flim_bank_incr that they feed.
-set block [ord::get_db_block]
-set netlist [read [set handle [open $::env(NETLIST)]]][close $handle]
-set pattern {flim_bank_incr\s+\\(\S+)\.u_incr\s*\([^;]*?\.incr_enable\(\s*(\S+?)\s*\)}
-foreach {match bank wire} [regexp -all -inline $pattern $netlist] {
-    set net [$block findNet $wire]
-    if {$net eq "NULL"} {
-        error "no net $wire for the increment enable of $bank"
+# the RTL's net, read from the instance of flim_bank_incr that they feed. A
+# layout that keeps no such provision sets ECO_ENABLES to 0.
+if {$::env(ECO_ENABLES) > 0} {
+    set block [ord::get_db_block]
+    set netlist [read [set handle [open $::env(NETLIST)]]][close $handle]
+    set pattern {flim_bank_incr\s+\\(\S+)\.u_incr\s*\([^;]*?\.incr_enable\(\s*(\S+?)\s*\)}
+    foreach {match bank wire} [regexp -all -inline $pattern $netlist] {
+        set net [$block findNet $wire]
+        if {$net eq "NULL"} {
+            error "no net $wire for the increment enable of $bank"
+        }
+        $net rename [string map {[ \\[ ] \\]} $bank].incr_enable
     }
-    $net rename [string map {[ \\[ ] \\]} $bank].incr_enable
 }
 if {[llength [get_nets -quiet *incr_enable]] != $::env(ECO_ENABLES)} {
     error "found [llength [get_nets -quiet *incr_enable]] increment enables, not $::env(ECO_ENABLES)"

@@ -1,0 +1,123 @@
+# The 1.12 GHz grade: revision B's function, laid out afresh on revision A's floorplan
+
+# The grade's levels keep the module names flim_partition and flim_top, so
+# the whole flow of revision A runs again in a make of its own with the
+# build folder moved to build/fast and the grade's RTL and constraints in
+# place of A's. That make reads this file too, and GRADE keeps it from
+# starting a third.
+ifndef GRADE
+
+FAST := $(BUILD)/fast
+FAST_RTL_DIR := $(FAST)/revision
+FAST_PATCHES = $(sort $(wildcard fast/patches/*.patch))
+FAST_LEVELS := flim_partition flim_top
+
+.PHONY: fast-rtl synth-fast classes-fast place-fast timing-fast layout-fast views-fast signoff-fast \
+  signoff-fast-flim_partition signoff-fast-flim_top signoff-early-fast check-placed-fast
+
+# RTL of the grade
+# Revision B's patches, then the grade's own, each in name order and with no
+# fuzz, on a copy of the frozen RTL and bench. The bench stays revision B's.
+STAMP_FILES_fast_rtl = $(ECO_PATCHES) $(FAST_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/models/*.sv)
+STAMP_SETTINGS_fast_rtl = $(ECO_PATCHES) $(FAST_PATCHES)
+$(FAST_RTL_DIR)/.patched: $(STAMPS)/fast_rtl.sha
+	@rm -rf $(FAST_RTL_DIR) && mkdir -p $(FAST_RTL_DIR)
+	@cp -r rtl tb $(FAST_RTL_DIR)/
+	@for patch in $(ECO_PATCHES) $(FAST_PATCHES); do \
+	  echo "fast: $$patch"; \
+	  patch -p1 -F 0 -N -s --no-backup-if-mismatch -d $(FAST_RTL_DIR) < $$patch || exit 1; \
+	done
+	@touch $@
+
+fast-rtl: $(FAST_RTL_DIR)/.patched
+
+# Settings of the grade
+# Everything not named here is revision A's. The bank increment enables keep
+# no names of their own, since those serve only revision B's metal change.
+FAST_SETTINGS := \
+  ECO_ENABLES_flim_partition=0 \
+  DESIGN_FILES_flim_partition='$(call design_files,flim_partition_fast)' \
+  DESIGN_FILES_flim_top='$(call design_files,flim_top_fast)' \
+  FLOW_SDC_flim_partition=constraints/flim_partition_fast.flow.sdc \
+  FLOW_SDC_flim_top=constraints/flim_top_fast.flow.sdc \
+  CLASS_SDC_flim_partition=constraints/flim_partition_fast.func.sdc \
+  CLASS_SDC_flim_top=constraints/flim_top_fast.func.sdc
+
+fast_make = $(MAKE) --no-print-directory BUILD=$(FAST) GRADE=fast $(FAST_SETTINGS)
+
+# Flow stages of both levels
+synth-fast: fast-rtl
+	$(fast_make) synth
+classes-fast: fast-rtl
+	$(fast_make) $(foreach level,$(FAST_LEVELS),path-classes-$(level)-place path-classes-$(level)-final)
+place-fast: fast-rtl
+	$(fast_make) $(addprefix place-,$(FAST_LEVELS))
+timing-fast: fast-rtl
+	$(fast_make) $(addprefix timing-,$(FAST_LEVELS))
+check-placed-fast: fast-rtl
+	$(fast_make) check-placed-flim_partition
+layout-fast: fast-rtl
+	$(fast_make) $(addprefix gds-,$(FAST_LEVELS))
+views-fast: fast-rtl
+	$(fast_make) partition-views
+
+# Sign-off of the grade, partition first
+signoff-fast: signoff-fast-flim_top
+signoff-fast-flim_top: signoff-fast-flim_partition
+signoff-fast-flim_partition: fast-rtl $(SRAM_LIB_SIGNOFF)
+	$(fast_make) gds-flim_partition
+	$(SIGNOFF) run signoff/flim_partition_fast.toml $(SIGNOFF_FLAGS) --out $(FAST)/signoff/flim_partition_fast
+signoff-fast-flim_top: fast-rtl $(SRAM_LIB_SIGNOFF)
+	$(fast_make) gds-flim_top partition-views check-power-sources
+	$(SIGNOFF) run signoff/flim_top_fast.toml $(SIGNOFF_FLAGS) --out $(FAST)/signoff/flim_top_fast
+
+# Constraints and taps of each placed level
+signoff-early-fast: fast-rtl $(SRAM_LIB_SIGNOFF)
+	$(fast_make) $(addprefix place-,$(FAST_LEVELS))
+	$(SIGNOFF) run signoff/flim_partition_fast.toml --early $(FAST)/flim_partition/place/4_place.def \
+	  --out $(FAST)/signoff/flim_partition_fast.early
+	$(SIGNOFF) run signoff/flim_top_fast.toml --early $(FAST)/flim_top/place/4_place.def \
+	  --out $(FAST)/signoff/flim_top_fast.early
+
+endif
+
+# Path classes
+# The worst setup at SS and hold at FF of each class of paths, at placement
+# (ideal clocks, estimated wires) or on the routed level (propagated clocks,
+# extracted wires), against the level's functional sign-off constraints.
+CLASS_SDC_flim_partition ?= constraints/flim_partition.func.sdc
+CLASS_SDC_flim_top ?= constraints/flim_top.func.sdc
+CLASS_KIND_flim_partition := partition
+CLASS_KIND_flim_top := top
+CLASS_VIEWS_flim_partition :=
+CLASS_VIEWS_flim_top = $(PARTITION_VIEWS)/flim_partition_$$corner.lib
+CLASS_DB_place = $(BUILD)/$(1)/place/4_place.odb
+CLASS_DB_final = $(BUILD)/$(1)/final/$(1).odb
+CLASS_SPEF_place =
+CLASS_SPEF_final = $(BUILD)/$(1)/final/$(1).spef
+
+path-classes-%: LEVEL = $(word 1,$(subst -, ,$*))
+path-classes-%: STAGE = $(word 2,$(subst -, ,$*))
+path-classes-%:
+	@out=$(BUILD)/$(LEVEL)/classes/$(STAGE); mkdir -p $$out; \
+	for corner in SS FF; do \
+	  case $$corner in SS) check=setup; libs='$(LIBS_SS)';; FF) check=hold; libs='$(LIBS_FF)';; esac; \
+	  $(call flow_env,$(LEVEL)) FLOW_LIBS="$$libs $(SRAM_LIB) $(CLASS_VIEWS_$(LEVEL))" SDC=$(CLASS_SDC_$(LEVEL)) \
+	    STAGE_DB=$(call CLASS_DB_$(STAGE),$(LEVEL)) STAGE_SPEF=$(call CLASS_SPEF_$(STAGE),$(LEVEL)) \
+	    STAGE_OUT=$$out STAGE_CHECK=$$check CORNER=$$corner $(PNR) -exit flow/path_classes.tcl > $$out/$$check.log 2>&1 \
+	    || { tail -20 $$out/$$check.log; exit 1; }; \
+	  grep -qx finished $$out/$$check.log || { tail -20 $$out/$$check.log; echo "path classes: $$check stopped early"; exit 1; }; \
+	done; \
+	$(PYTHON) flow/path_classes.py --level $(CLASS_KIND_$(LEVEL)) --setup $$out/paths_setup_SS.tsv \
+	  --hold $$out/paths_hold_FF.tsv | tee $$out/classes.tsv
+
+# The case holds a path whose fields are not tab-separated, and the report
+# must stop on it rather than leave the path out.
+.PHONY: path-classes-case
+path-classes-case:
+	@if $(PYTHON) flow/path_classes.py --level partition --setup tests/cases/path_classes/unparsed_line.tsv \
+	  --hold tests/cases/path_classes/unparsed_line.tsv > /dev/null 2>$(BUILD)/path_classes_case.log; then \
+	  echo "path classes passed an unparsed line"; exit 1; fi
+	@grep -q 'cannot read' $(BUILD)/path_classes_case.log \
+	  || { echo "path classes failed, but not on the unparsed line"; cat $(BUILD)/path_classes_case.log; exit 1; }
+	@echo "path classes stopped at the unparsed line"
