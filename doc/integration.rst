@@ -1,13 +1,13 @@
 Lamoille-FLIM integration notes
 ===============================
 
-Lamoille-FLIM is delivered as one hard macro, ``flim_top``, about
-670 x 172 um in ASAP7, with eight ``flim_partition`` macros inside it. It is
-placed next to the column front end, which launches the 32 event lanes into
-its north edge, and it sends each frame out on an AXI4-Stream from its south
-edge. This note gives what the chip needs to place,
-clock, power and test it. The behaviour at the ports is in the Lamoille-FLIM
-interface document.
+Lamoille-FLIM is delivered as one hard macro, ``flim_top``, of
+631.800 x 164.160 um in ASAP7, with eight ``flim_partition`` macros of
+69.984 x 140.130 um inside it. It is placed next to the column front end,
+which launches the 32 event lanes into its north edge, and it sends each
+frame out on an AXI4-Stream from its south edge. This note gives what the
+chip needs to place, clock, power and test it. The behaviour at the ports is
+in the Lamoille-FLIM interface document.
 
 Clocks
 ------
@@ -22,10 +22,11 @@ Clocks
    * - ``core_clk``
      - 1.04 GHz, 13 x the laser rate
      - From the laser-locked PLL. Enters at the east end of the south edge.
-       The block's own tree inserts about 550 ps to every register and at
-       most 595 ps. The front end that launches the lanes must be balanced to
-       the same insertion, because the lane budgets count from the block's
-       mean register arrival.
+       At SS the block's own tree reaches the partitions' registers at 466
+       to 485 ps and the strip's at 505 to 526 ps, within the 595 ps limit
+       (specification, section Clocking). The front end that launches the
+       lanes must be balanced to the block's mean register arrival, because
+       the lane budgets count from it.
    * - ``ahb_hclk``
      - 250 MHz
      - Fabric clock on the west edge, asynchronous to ``core_clk``. It only
@@ -52,7 +53,8 @@ Resets
      - Asynchronous at the pin, synchronized inside on both edges, so it is
        not a timing path into the block. ``core_clk`` must run while it is
        low. After release the block clears its SRAM words, and the lanes
-       become ready 134 cycles after the pin is sampled high.
+       become ready 134 cycles after the pin is sampled high (interface
+       document, section Fixed latencies).
    * - ``ahb_hresetn``
      - 2 ``ahb_hclk`` cycles
      - Synchronous to ``ahb_hclk``, asserted and released on its edges like
@@ -94,9 +96,10 @@ flop outputs with only the port buffer after them.
 Floorplan and pins
 ------------------
 
-The eight partitions sit in one row along the north edge and the top logic in
-a 20 um strip along the south edge. Pins are on M5 on the north and south
-edges and on M6 on the west edge.
+The eight partitions sit in one row along the north edge, 9.936 um apart,
+and the top logic in an 18.9 um strip along the south edge (specification,
+section Floorplan). Pins are on M5 on the north and south edges and on M6 on
+the west edge.
 
 .. list-table::
    :header-rows: 1
@@ -127,10 +130,25 @@ Power
 Supplies are ``VDD`` and ``VSS``, taken from a bump array of at most 35 um
 pitch on the block's M9 straps, alternating supply and ground and covering
 the channels between partitions. The 64 SRAMs are taken at 3 mW each, 192 mW
-in all. The static drop inside the block is at most 3% of the supply, shared
-0.6% in the partitions and 2.4% in the top level, so the chip's own grid and
-bumps must deliver the supply at the bump locations with no further drop
-budgeted to the block.
+in all, a figure that the specification sets rather than one from their view. The static drop
+inside the block is at most 3% of the supply, shared 0.6% in the partitions
+and 2.4% in the top level, so the chip's own grid and bumps must deliver the
+supply at the bump locations with no further drop budgeted to the block.
+The release 1.1 run's sign-off gives these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Partition
+     - Block
+   * - Power, testbench workload at TT
+     - 32.5 mW
+     - 273 mW, of which 192 mW are the SRAM estimate
+   * - Static IR drop
+     - 0.17%
+     - 1.02% in the top level, from the bumps
 
 Test
 ----
@@ -213,7 +231,10 @@ The two revisions differ in behaviour only, in two places:
      - 3 ``NAND4xp25``, 1 ``NOR4xp25`` and 1 ``AO22x1`` a lane: 10 gates
 
 No register, field or reset value differs. Each change's script reports the
-spares it used and stops at more than 30 gates.
+spares it used and stops at more than 30 gates. The gate counts are from
+those reports (run records Revision B of the partition on the routed
+database, section The stage, and Revision B at the top: low-count pixels
+invalid, section Rewire).
 
 To rebuild a revision from a clean checkout:
 
@@ -237,7 +258,7 @@ The SRAMs have a typical Liberty view only, with a 10% derate either way at
 every corner. Every figure on a path into or out of an SRAM is therefore an
 estimate: in the partition of revision A, setup at SS from the read data
 (+98.5 ps, the worst such path) and into the write data (+174.5 ps), and
-hold at FF into the write data (+16.8 ps). The worst paths of both levels
-do not touch an SRAM. The power and IR figures take each SRAM at 3 mW, the
-partition's limit, and not from its view, so their SRAM share is an
-estimate too.
+hold at FF into the write data (+16.8 ps), all from the sign-off timing of
+the release 1.1 run. The worst paths of both levels do not touch an SRAM.
+The power and IR figures take each SRAM at 3 mW, the partition's limit, and
+not from its view, so their SRAM share is an estimate too.

@@ -537,19 +537,106 @@ macros take 2,247 um2, which leaves 3,219 um2 for standard cells. At the
 0.128 um2 average cell of the first synthesis, that is room for about 25,100
 cells against the plan's 22,000. The first synthesis gave 17,752 cells and
 2,275 um2 of logic at a queue depth of 16 (13,232 cells at 8), before scan
-flops, spares, repair buffers and the clock tree, so the outline is set again
-from the placed area, keeping 52% utilization. Event lanes enter on M5 on the north edge in
-lane order, lane 0 at the west, and everything else is on M5 on the south
-edge. The partition routes M1 to M6.
+flops, spares, repair buffers and the clock tree. The outline is therefore
+set again from the area that is to be placed, keeping 52% utilization.
+
+The floorplan adds up the synthesized cells (2,320.0 um2), the growth of every
+flop into its scan flop (215.1 um2), the spares at 3.3% of both (83.7 um2)
+and the macros (2,247.2 um2), 4,866.0 um2 in all. At 52% this needs a core
+of 9,357.7 um2. The core keeps the plan's 146 to 72 shape and is rounded up
+to whole rows of 0.270 um and sites of 0.054 um, and a margin of four rows
+on every side gives the die:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * -
+     - Core
+     - Die
+   * - Width
+     - 67.824 um
+     - 69.984 um
+   * - Height
+     - 137.970 um, 511 rows
+     - 140.130 um
+   * - Area
+     - 9,357.7 um2
+     - 9,806.9 um2
+
+Four macros stacked take 134.4 um of the core's height, which leaves about
+1 um between neighbours in a column. Placed, the partition fills 53.3% of
+its core with cells and macros (run record Placement of both levels, section
+After the fix), and 55% once the clock tree and the repair buffers are in
+(run record Clock tree and routing of the partition, section Results). The
+release 1.1 run built the same outline.
+
+Event lanes enter on M5 on the north edge in lane order, lane 0 at the west,
+and everything else is on M5 on the south edge. The partition routes M1 to
+M6.
 
 Top
 ~~~
 
-The eight partitions sit in one row along the north edge with 10 um channels,
-under the 12 um limit. The row is 8 x 72 + 7 x 10 = 646 um, and 12 um at each
-end for the edge pins and the row ends gives 670 um. The height is the
-partition's 146 um, a 20 um strip for the top logic and 6 um for the gap and
-the die edges, 172 um. The block is thus 670 x 172 um, 3.9 to 1.
+The eight partitions sit in one row along the north edge with channels of
+about 10 um, under the 12 um limit. In the first estimate the row is 8 x 72 + 7 x 10 =
+646 um, and 12 um at each end for the edge pins and the row ends gives
+670 um. The height is the partition's 146 um, a 20 um strip for the top
+logic and 6 um for the gap and the die edges, 172 um. The block was thus
+estimated at 670 x 172 um, 3.9 to 1.
+
+The final outline is built around the partition's 69.984 x 140.130 um. A
+partition's pins lie on its own M5 tracks, and these meet the top's tracks
+only where the partition starts on a whole M5 pitch of 48 nm (run record
+Clock tree and routing of the top, section Partition pins on the tracks).
+The row therefore starts four sites (0.216 um) in from the core's west edge,
+and the channel is the one nearest 10 um that keeps every partition on the
+pitch, 9.936 um or 184 sites. No room is kept at the row's ends, because
+the west edge's pins sit beside the strip, below the partitions.
+
+The strip is as tall as its logic needs at half density, or as the AHB-Lite
+pins need along the west edge, whichever is more. Its logic, with scan
+flops and spares, is 3,152.7 um2 and would fit in 10.0 um across the core's
+629.640 um. The 88 AHB-Lite pins at 0.192 um pitch, plus 2 um, need
+18.896 um, so the pins set the strip at 70 rows, 18.900 um. Above the strip
+lie a gap of four rows, the partition row, and three rows behind a gap of
+four for the lane port buffers (run record Clock tree and routing of the
+top, section Lane ports). The die is built up as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Part
+     - Width (um)
+     - Height (um)
+   * - Margin, four rows on every side
+     - 2 x 1.080
+     - 2 x 1.080
+   * - Row inset at the west end
+     - 0.216
+     -
+   * - Partitions
+     - 8 x 69.984
+     - 140.130
+   * - Channels
+     - 7 x 9.936
+     -
+   * - Strip
+     -
+     - 18.900
+   * - Gap above the strip
+     -
+     - 1.080
+   * - Lane port band and its gap
+     -
+     - 1.890
+   * - Die
+     - 631.800
+     - 164.160
+
+The block is 103,716 um2, 3.85 to 1. These are the figures of the top's
+floorplan and final DEF, the same in the release 1.1 run.
 
 The strip holds the register file at the west end under the AHB-Lite pins,
 the gather controller, the lifetime lanes and the output buffer at the center
@@ -571,20 +658,29 @@ estimate.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 20 40
 
    * - Item
      - Budget
+     - Release 1.1, SS
    * - Top trunk, corner to each partition's clock pin
      - 330 ps
+     - not reported on its own
    * - Partition tree, clock pin to every register and SRAM clock pin
      - 220 ps
+     - 146 to 166 ps to the registers, 180 ps to the latest SRAM clock pin
    * - Nominal insertion at every core register
      - 550 ps
+     - 466 to 485 ps in the partitions, 505 to 526 ps in the strip
    * - Margin
      - 45 ps
+     - 69 ps
    * - Limit
      - 595 ps
+     - 526 ps at the latest register
+   * - Skew across partitions
+     - 70 ps, limit 100 ps
+     - 4 ps
 
 The margin covers the 5% late derate on the 550 ps path, 27.5 ps, which
 leaves 17.5 ps. The trunk arrives at the eight partition pins within 30 ps of
@@ -592,12 +688,27 @@ each other, and each partition's tree has at most 40 ps of skew, so the worst
 skew between two registers in different partitions is 70 ps, inside the
 100 ps limit.
 
+The insertion, the skew and the register ranges of the release are late
+arrivals with the 5% derate, from the project's own check ``core clock`` in
+the release 1.1 run (``make check-clock-insertion`` at commit bea8400). The
+check reads every register of the flat netlist, and its skew is the spread
+of the eight partitions' mean arrivals. The partition's tree comes from its
+final clock report in the same run (``make gds-flim_partition``), which
+times the partition alone from its clock port with the constraints' BUFx4
+driver. That report gives the registers midway between early and late
+arrival and the SRAM clock pin at its late arrival.
+
 The top's own core flops in the strip are balanced to the same 550 ps. Port
 budgets count from the mean clock arrival at the block's registers, so if the
 strip's flops saw the clock at 330 to 450 ps while the partitions' capture
 flops saw it at 550 ps, the lane inputs would come up 100 to 200 ps short of
 hold. With one insertion delay for every register, the mean arrival is also
-the arrival at the partitions' port registers.
+the arrival at the partitions' port registers. As built, the strip's flops
+sit 41 to 45 ps after the partitions' at SS (519 ps mean against 474 to
+478 ps), because the lane inputs need the strip's flops a little later than
+the partitions' for hold at FF (run records Clock tree and routing of the
+top, section Clock trunk and balance, and Setup margin of the top at SS,
+section Where the margin went).
 
 Flops and clock buffers are LVT. SLVT is used on critical paths only and
 stays at or below 25% of all cells. Clock gates are ICG cells behind the

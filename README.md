@@ -39,8 +39,8 @@ summaries come from; a rebuild at a569a09 gave the same databases.
 Closed:
 
 * Revision A. RTL frozen at commit 35b0adc; partition outline 69.984 x
-  140.130 um, top 631.800 x 164.160 um, both at the outline goals of the
-  specification.
+  140.130 um, top 631.800 x 164.160 um, both at the locked outline goals
+  (sign-off `goals`).
 * Revision B, metal-only: change 1 (a merged detection counts into the new
   frame) rewires 8 spare inverters in the partition, 16 gates changed;
   change 2 (a pixel with E + L under 16 gets code 0) uses 10 spare gates in
@@ -94,16 +94,16 @@ and 8 ps hold uncertainty.
 | Target | Limit | Partition A / B | Top A / B | Source |
 |---|---|---|---|---|
 | Core clock, setup at SS | 1.04 GHz (0.961538 ns) | +57.0 ps | +17.1 / +17.4 ps | sign-off `slack` |
-| Hold at SS and FF | 0 ps | +28.1 / +8.8 ps | +32.4 / +11.4 ps | sign-off `slack` |
+| Hold at SS and FF | 0 ps | +28.1 ps (SS), +8.8 ps (FF) | +32.4 ps (SS), +11.4 ps (FF) | sign-off `slack` |
 | Shift mode, setup / hold | 100 MHz | +6.23 ns / +8.8 ps | +6.10 ns / +11.4 ps | sign-off `slack` |
 | Fabric clock | 250 MHz, asynchronous | n/a | met within the top's slack | sign-off `slack`, `crossings` |
 | Port budgets | lanes 385 ps, stream 480 ps, frame 430 ps, AHB 1.8 ns | derived 415 / 480 ps | as specified | sign-off `sdc` |
-| Core insertion delay | 595 ps | 152 ps | 526 ps (flat, every register) | `make check-clock-insertion` |
+| Core insertion delay | 595 ps | 152 ps (own tree, mean) | 526 ps (flat, every register) | sign-off `clocks` (partition), `make check-clock-insertion` (top) |
 | Skew across partitions | 100 ps | n/a | 4 ps | `make check-clock-insertion` |
 | Flat timing across the hierarchy | 0 ps | n/a | setup +39.3 ps, hold +8.7 ps, lane-input hold +8.9 ps | `make check-flat-timing` |
 | SLVT share, all levels | 25% | 0.09% | 0.74% over 200,315 cells | `make check-slvt` |
-| Partition utilization | 52% | 53.3% placed, about 55% routed (cells and SRAMs over the core) | n/a | `make check-targets` |
-| Channels between partitions | 12 um | n/a | 9.88 um | `make check-targets` |
+| Partition utilization | 52% | 53.3% placed, about 55% routed (cells and SRAMs over the core) | n/a | flow summaries after placement and routing |
+| Channels between partitions | 12 um | n/a | 9.936 um | top floorplan and final DEF, limit held by `make check-targets` |
 | Static IR drop | 0.6% + 2.4% | 0.17% | 1.02% (at the bumps) | sign-off `ir` |
 | Spare cells | 3% of cell area, 20 um reach | 3.26%, farthest cell 10.4 um | 3.76%, farthest cell 17.2 um | flow summary (share), `make check-targets` (reach) |
 | Spares used in revision B | 30 gates a change | 8 (16 gates changed) | 10 | ECO stage reports |
