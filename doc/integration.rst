@@ -181,7 +181,8 @@ Hand-off views
    * - SPEF
      - Parasitics of the top level and of each partition
    * - SDC
-     - The ``func`` and ``shift`` constraints, arranged by clock and
+     - The ``func`` and ``shift`` constraints at SS, TT and FF
+       (``LEVEL_CORNER.MODE.sdc``), plain SDC arranged by clock and
        interface
 
 Both revisions are delivered. ``make handoff`` gathers the views of each
@@ -193,6 +194,16 @@ Liberty view was written in a session of its own, with only that corner's
 libraries loaded, and from the constraints without the clock port's driving
 cell, so that the fast view carries the fast clock-to-output and no arc
 carries the driver's delay.
+
+The constraints are written from each final database, one corner a
+session, with every port budget as a number. A budget counts from the clock
+arrival at a reference register, given by ``-reference_pin``, which is the
+register nearest the mean arrival of the block's registers at that corner.
+These are the registers that sign-off timed against, so the files load in
+any SDC timer with the folder's netlist and SPEF and give sign-off's
+budgets. ``make check-handoff-constraints`` reads each of them in a fresh
+timing session with only the folder and the kit's libraries (run record
+Plain hand-off constraints).
 
 Revisions
 ---------

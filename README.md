@@ -144,7 +144,7 @@ verdict `SIGNOFF PASS` counts as signed off.
 | `make test` | the landing tests that `.ci/run` calls: design, bench, coverage and mutant checks of both levels, the partition's flow through global placement with its placed checks and equivalence with the RTL, early sign-off of both levels, the floorplan and scan target checks, and the reference model's tests (about 10 minutes) |
 | `make all` | every result from committed files: both levels of both revisions to GDS, the pictures and the hand-off views |
 | `make signoff` | both levels of both revisions through the sign-off command, one at a time, and the project's own checks on both revisions (flat timing, clock insertion and skew, SLVT share, scan shift, reset of control outputs, equivalence of the final netlists, and revision B's routing, base-layer, proof and bench checks); `SIGNOFF_FLAGS=--release` makes it the release run |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and mode constraints of each level and revision under `build/handoff`, each folder with a manifest of sizes and SHA-256 |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and plain SDC of each mode and corner of each level and revision under `build/handoff`, each folder with a manifest of sizes and SHA-256; then reads every SDC in a fresh timing session (`check-handoff-constraints`) and its must-fail case |
 | `make spare-map`, `make pin-order` | the spare map and pin order tables in doc/generated, from the final databases |
 | `make bench`, `make bench-four-state` | the testbench runs in Verilator and in the four-state simulator |
 | `make model` | the protocol models (outside CI) |
