@@ -213,7 +213,8 @@ all: synth synth-counts $(foreach design,$(DESIGNS),vt-mix-$(design)) bench $(AL
 # Each step runs even when an earlier one fails. The last line gives the counts.
 TEST_STEPS ?= $(foreach design,$(DESIGNS),signoff-function-$(design)) \
   $(or $(CI_FLOW_STEPS),place-flim_partition) check-placed-flim_partition check-placed-case \
-  equivalence-partition signoff-early-ci $(or $(CI_FLOW_CHECKS),check-targets-flim_partition) model-test
+  equivalence-partition signoff-early-ci $(or $(CI_FLOW_CHECKS),check-targets-flim_partition) model-test \
+  $(FAST_TEST_STEPS)
 test:
 	@passed=0; failed=0; failures=; \
 	for step in $(TEST_STEPS); do \

@@ -37,6 +37,8 @@ FLAT_INPUTS := $(FINAL_NETLIST_flim_top) $(FINAL_NETLIST_flim_partition) \
   $(FINAL_SPEF_flim_top) $(FINAL_SPEF_flim_partition) checks/flat_timing.tcl
 FLAT_SESSIONS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode)_$(corner)))
 flat_mode = $(word 1,$(subst _, ,$(1)))
+FLAT_SDC_func ?= constraints/flim_top.func.sdc
+FLAT_SDC_shift ?= constraints/flim_top.shift.sdc
 flat_corner = $(word 2,$(subst _, ,$(1)))
 
 # $(1) session, $(2) folder, $(3) extra constraints
@@ -47,7 +49,7 @@ define run_flat_session
 	FLAT_LIBS='$(LIBS_$(call flat_corner,$(1))) $(SRAM_LIB)' \
 	FLAT_TOP_NETLIST=$(FINAL_NETLIST_flim_top) FLAT_PARTITION_NETLIST=$(FINAL_NETLIST_flim_partition) \
 	FLAT_TOP_SPEF=$(FINAL_SPEF_flim_top) FLAT_PARTITION_SPEF=$(FINAL_SPEF_flim_partition) \
-	FLAT_SDC=constraints/flim_top.$(call flat_mode,$(1)).sdc FLAT_EXTRA_SDC='$(3)' \
+	FLAT_SDC=$(FLAT_SDC_$(call flat_mode,$(1))) FLAT_EXTRA_SDC='$(3)' \
 	FLAT_CORNER=$(call flat_corner,$(1)) FLAT_MODE=$(call flat_mode,$(1)) FLAT_OUT=$(2) \
 	  $(STA) -no_init -no_splash -threads 1 -exit checks/flat_timing.tcl > $(2)/sta.log 2>&1 \
 	  || { tail -20 $(2)/sta.log; exit 1; }; \
@@ -55,7 +57,7 @@ define run_flat_session
 	echo "seconds	$$(( $$(date +%s) - start ))" >> $(2)/summary.tsv
 endef
 
-$(CHECKS_BUILD)/flat/%/summary.tsv: $(FLAT_INPUTS) constraints/flim_top.$$(call flat_mode,$$*).sdc
+$(CHECKS_BUILD)/flat/%/summary.tsv: $(FLAT_INPUTS) $$(FLAT_SDC_$$(call flat_mode,$$*))
 	$(call run_flat_session,$*,$(@D))
 
 check-flat-timing: $(foreach session,$(FLAT_SESSIONS),$(CHECKS_BUILD)/flat/$(session)/summary.tsv)
@@ -64,7 +66,7 @@ check-flat-timing: $(foreach session,$(FLAT_SESSIONS),$(CHECKS_BUILD)/flat/$(ses
 # The case has the front end launch every lane 300 ps early, which must show
 # as a hold miss into the partitions.
 FLAT_CASE := tests/cases/flat_timing/early_lanes.sdc
-$(CHECKS_BUILD)/flat_case/func_SS/summary.tsv: $(FLAT_INPUTS) constraints/flim_top.func.sdc $(FLAT_CASE)
+$(CHECKS_BUILD)/flat_case/func_SS/summary.tsv: $(FLAT_INPUTS) $(FLAT_SDC_func) $(FLAT_CASE)
 	$(call run_flat_session,func_SS,$(@D),$(FLAT_CASE))
 
 check-flat-timing-case: $(CHECKS_BUILD)/flat_case/func_SS/summary.tsv

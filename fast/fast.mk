@@ -12,7 +12,8 @@ FAST_RTL_DIR := $(FAST)/revision
 FAST_PATCHES = $(sort $(wildcard fast/patches/*.patch))
 FAST_LEVELS := flim_partition flim_top
 
-.PHONY: fast-rtl synth-fast classes-fast place-fast timing-fast layout-fast views-fast signoff-fast \
+.PHONY: fast-rtl synth-fast classes-fast place-fast-partition equivalence-fast-placed equivalence-fast \
+  checks-fast-layout signoff-early-fast-ci place-fast timing-fast layout-fast views-fast signoff-fast \
   signoff-fast-flim_partition signoff-fast-flim_top signoff-early-fast check-placed-fast
 
 # RTL of the grade
@@ -31,17 +32,25 @@ $(FAST_RTL_DIR)/.patched: $(STAMPS)/fast_rtl.sha
 
 fast-rtl: $(FAST_RTL_DIR)/.patched
 
+include fast/outline.mk
+
 # Settings of the grade
 # Everything not named here is revision A's. The bank increment enables keep
 # no names of their own, since those serve only revision B's metal change.
 FAST_SETTINGS := \
   ECO_ENABLES_flim_partition=0 \
+  CORE_SIZE='$(FAST_PARTITION_CORE)' \
+  FLOOR_FILES_flim_partition='$(FLOOR_FILES_flim_partition) fast/outline.mk' \
   DESIGN_FILES_flim_partition='$(call design_files,flim_partition_fast)' \
   DESIGN_FILES_flim_top='$(call design_files,flim_top_fast)' \
   FLOW_SDC_flim_partition=constraints/flim_partition_fast.flow.sdc \
   FLOW_SDC_flim_top=constraints/flim_top_fast.flow.sdc \
   CLASS_SDC_flim_partition=constraints/flim_partition_fast.func.sdc \
   CLASS_SDC_flim_top=constraints/flim_top_fast.func.sdc
+
+# Landing tests of the grade
+FAST_TEST_STEPS := place-fast-partition check-placed-fast equivalence-fast-placed signoff-early-fast-ci \
+  path-classes-case
 
 fast_make = $(MAKE) --no-print-directory BUILD=$(FAST) GRADE=fast $(FAST_SETTINGS)
 
@@ -54,12 +63,43 @@ place-fast: fast-rtl
 	$(fast_make) $(addprefix place-,$(FAST_LEVELS))
 timing-fast: fast-rtl
 	$(fast_make) $(addprefix timing-,$(FAST_LEVELS))
+place-fast-partition: fast-rtl
+	$(fast_make) place-flim_partition
 check-placed-fast: fast-rtl
 	$(fast_make) check-placed-flim_partition
+equivalence-fast-placed: fast-rtl
+	$(fast_make) equivalence-partition
+equivalence-fast: fast-rtl
+	$(fast_make) equivalence-final
+checks-fast-layout: fast-rtl
+	$(fast_make) $(foreach level,$(FAST_LEVELS),check-targets-$(level) check-eco-routing-$(level))
 layout-fast: fast-rtl
 	$(fast_make) $(addprefix gds-,$(FAST_LEVELS))
 views-fast: fast-rtl
 	$(fast_make) partition-views
+
+# Own checks of the grade's layouts
+# The same checks as revision A's, on the grade's netlists, parasitics and
+# scan chains, in a folder of their own, with the grade's functional
+# constraints in the flat timing.
+FAST_NETLIST_flim_partition := $(FAST)/flim_partition/final/flim_partition.v
+FAST_NETLIST_flim_top := $(FAST)/flim_top/final/flim_top.v
+.PHONY: checks-fast checks-fast-all
+checks-fast: fast-rtl
+	$(fast_make) $(addprefix gds-,$(FAST_LEVELS))
+	$(MAKE) --no-print-directory check-slvt check-flat-timing check-clock-insertion \
+	  checks-scan-shift checks-reset-x CHECKS_BUILD=$(FAST)/checks \
+	  FINAL_NETLIST_flim_top=$(FAST_NETLIST_flim_top) FINAL_NETLIST_flim_partition=$(FAST_NETLIST_flim_partition) \
+	  FINAL_SPEF_flim_top=$(FAST)/flim_top/final/flim_top.spef \
+	  FINAL_SPEF_flim_partition=$(FAST)/flim_partition/final/flim_partition.spef \
+	  FLAT_SDC_func=constraints/flim_top_fast.func.sdc \
+	  SCAN_TOP_NETLIST=$(FAST_NETLIST_flim_top) SCAN_PARTITION_NETLIST=$(FAST_NETLIST_flim_partition) \
+	  SCAN_PARTITION_CHAINS=$(FAST)/flim_partition/place/scan_chains.tsv \
+	  SCAN_TOP_CHAINS=$(FAST)/flim_top/place/scan_chains.tsv \
+	  RESET_RTL_FILES='$(call design_files,flim_top_fast)'
+
+# With the layouts' targets and the equivalence of both final netlists
+checks-fast-all: checks-fast checks-fast-layout equivalence-fast
 
 # Sign-off of the grade, partition first
 signoff-fast: signoff-fast-flim_top
@@ -71,13 +111,17 @@ signoff-fast-flim_top: fast-rtl $(SRAM_LIB_SIGNOFF)
 	$(fast_make) gds-flim_top partition-views check-power-sources
 	$(SIGNOFF) run signoff/flim_top_fast.toml $(SIGNOFF_FLAGS) --out $(FAST)/signoff/flim_top_fast
 
-# Constraints and taps of each placed level
+# Constraints and taps of each placed level. The landing tests hold the
+# top to its constraints on its synthesized netlist, as for revision A.
+FAST_EARLY_TOP ?= $(FAST)/flim_top/place/4_place.def
 signoff-early-fast: fast-rtl $(SRAM_LIB_SIGNOFF)
-	$(fast_make) $(addprefix place-,$(FAST_LEVELS))
+	$(fast_make) place-flim_partition $(if $(filter %.def,$(FAST_EARLY_TOP)),place-flim_top,synth-flim_top)
 	$(SIGNOFF) run signoff/flim_partition_fast.toml --early $(FAST)/flim_partition/place/4_place.def \
 	  --out $(FAST)/signoff/flim_partition_fast.early
-	$(SIGNOFF) run signoff/flim_top_fast.toml --early $(FAST)/flim_top/place/4_place.def \
+	$(SIGNOFF) run signoff/flim_top_fast.toml --early $(FAST_EARLY_TOP) \
 	  --out $(FAST)/signoff/flim_top_fast.early
+signoff-early-fast-ci:
+	$(MAKE) --no-print-directory signoff-early-fast FAST_EARLY_TOP=$(FAST)/flim_top/synth/synth.v
 
 endif
 

@@ -51,6 +51,12 @@ set core_height [expr {sqrt($core_area * 146.0 / 72.0)}]
 set core_height [expr {max($core_height, 4 * $sram_height + 3.0)}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+
+# A layout that must fit another's outline, as a drop-in does, gives that
+# core's size in um instead.
+if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
+    lassign $::env(CORE_SIZE) core_width core_height
+}
 set margin [expr {4 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
