@@ -24,3 +24,4 @@ route-top-lanes,routed and extracted,0.017,0.000,0.011,0,0,3748.1,25331,ec44f84,
 signoff-clean-a,sign-off PASS,0.017,0.000,0.011,0,0,3748.1,25331,d67111d,clean clone with make -j4 signoff in 1429 s; partition 28 and top 29 checks pass; own checks pass (flat setup +39.3 hold +8.7 ps; insertion 526 skew 4 ps; SLVT 0.74%)
 release-1.0,sign-off PASS --release,0.017,0.000,0.011,0,0,3748.1,25331,623be95,clean clone with make -j4 signoff SIGNOFF_FLAGS=--release in 2722 s; all four configurations pass (partition A 29 / top A 30 / partition B 30 / top B 31 checks); B top setup +17.4 ps; own checks pass on both revisions
 release-1.1,sign-off PASS --release,0.017,0.000,0.011,0,0,3748.1,25331,bea8400,clean clone with make -j4 signoff SIGNOFF_FLAGS=--release in 2990 s; all four configurations pass (partition A 29 / top A 30 / partition B 30 / top B 31 checks) with B's directed cases in the signed-off bench; figures and final DEFs equal to release 1.0; own checks pass on both revisions
+release-1.2,handoff,,,,,,,,e2ef731,clean clone with make -j4 handoff in 415 s; four hand-off folders with manifests; 24 plain constraint files load with no warning and no gap; the load check's case fails as it must; final DEFs identical to release 1.1

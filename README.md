@@ -22,6 +22,16 @@ tools behind each step.
 
 ## Status
 
+Release 1.2 is commit e2ef731. It adds hand-off constraints that load in any
+SDC timer: plain SDC for each mode and corner of both levels of both
+revisions, written from the final databases and each read in a fresh timing
+session by `make check-handoff-constraints`. One `make handoff` from a clean
+clone of that commit rebuilt both revisions and gave all four hand-off
+folders with their manifests, and all 24 constraint files loaded with no
+warning and no gap (run record Release 1.2). No signed-off input changed:
+that run's four final DEFs are identical to release 1.1's. The sign-off
+figures below therefore stand from release 1.1's run.
+
 Release 1.1 is commit bea8400. It holds two revisions of the block, and both
 are signed off: one `make signoff SIGNOFF_FLAGS=--release` from a clean
 clone of that commit rebuilt both levels of revision A from committed files,
@@ -32,9 +42,11 @@ directed cases inside the signed-off bench. The project's own checks passed
 on the layouts of both revisions in the same run. The verdict lines and the
 run's time are in the run record Release 1.1. Release 1.0 (commit 623be95)
 had the same layouts and figures, with B's directed cases outside its
-sign-off (run record Release 1.0). signoff/pending is empty. The commits
-after bea8400 change documents, the tools' notes and where the flow's router
-summaries come from; a rebuild at a569a09 gave the same databases.
+sign-off (run record Release 1.0). signoff/pending is empty.
+
+The 1.12 GHz grade (`flim_partition_fast`, `flim_top_fast`) is in work
+after e2ef731 and is not released; `make signoff` signs off revisions A and
+B alone, and `make signoff-fast` the grade.
 
 Closed:
 
