@@ -32,15 +32,15 @@ $(FAST_RTL_DIR)/.patched: $(STAMPS)/fast_rtl.sha
 
 fast-rtl: $(FAST_RTL_DIR)/.patched
 
-include fast/outline.mk
+include fast/settings.mk
 
 # Settings of the grade
 # Everything not named here is revision A's. The bank increment enables keep
 # no names of their own, since those serve only revision B's metal change.
 FAST_SETTINGS := \
   ECO_ENABLES_flim_partition=0 \
-  CORE_SIZE='$(FAST_PARTITION_CORE)' \
-  FLOOR_FILES_flim_partition='$(FLOOR_FILES_flim_partition) fast/outline.mk' \
+  CORE_SIZE='$(FAST_PARTITION_CORE)' SETUP_REPAIR_ARGS_flim_partition='$(FAST_PARTITION_SETUP_REPAIR_ARGS)' \
+  FLOW_COMMON='$(FLOW_COMMON) fast/settings.mk' \
   DESIGN_FILES_flim_partition='$(call design_files,flim_partition_fast)' \
   DESIGN_FILES_flim_top='$(call design_files,flim_top_fast)' \
   FLOW_SDC_flim_partition=constraints/flim_partition_fast.flow.sdc \
@@ -98,8 +98,58 @@ checks-fast: fast-rtl
 	  SCAN_TOP_CHAINS=$(FAST)/flim_top/place/scan_chains.tsv \
 	  RESET_RTL_FILES='$(call design_files,flim_top_fast)'
 
-# With the layouts' targets and the equivalence of both final netlists
-checks-fast-all: checks-fast checks-fast-layout equivalence-fast
+# Bench case of the stream stage
+# The stage must load on axis_tready itself. The case loads it on a
+# registered copy of tready, which drops a beat where the sink stops and
+# repeats one where it starts again, and the bench must fail it in the
+# backpressure run on the beats.
+FAST_READY_CASE := $(FAST)/case_ready_registered
+FAST_BENCH_PERIOD_NS := 0.892857
+
+.PHONY: bench-fast-ready-case
+bench-fast-ready-case: $(FAST_RTL_DIR)/.patched tests/cases/fast/stream_ready_registered.patch
+	@rm -rf $(FAST_READY_CASE) && mkdir -p $(FAST_READY_CASE)
+	@cp -r $(FAST_RTL_DIR)/rtl $(FAST_RTL_DIR)/tb $(FAST_READY_CASE)/
+	patch -p1 -F 0 -N -s --no-backup-if-mismatch -d $(FAST_READY_CASE) < tests/cases/fast/stream_ready_registered.patch
+	sed 's|^|$(FAST_READY_CASE)/|' $(BENCH_FILELIST) > $(FAST_READY_CASE)/files.f
+	$(BENCH_SIM) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  -j $(BENCH_THREADS) --top-module flim_tb -f $(FAST_READY_CASE)/files.f -Mdir $(FAST_READY_CASE)/obj \
+	  > $(FAST_READY_CASE)/build.log 2>&1 || { tail -30 $(FAST_READY_CASE)/build.log; exit 1; }
+	@$(FAST_READY_CASE)/obj/Vflim_tb +test=backpressure +seed=5 +rev=B +period_ns=$(FAST_BENCH_PERIOD_NS) \
+	  > $(FAST_READY_CASE)/run.log 2>&1; \
+	if [ "$$(grep -v '^- ' $(FAST_READY_CASE)/run.log | tail -1)" = "BENCH PASS" ]; then \
+	  echo "bench passed the stream stage on a registered ready"; exit 1; fi
+	@grep -q '^BENCH FAIL .* backpressure: \(frame [0-9]* \)\?beat [0-9]*:' $(FAST_READY_CASE)/run.log \
+	  || { echo "bench failed the registered ready, but not on a beat"; exit 1; }
+	@echo "bench caught the stream stage on a registered ready in the backpressure run"
+
+# Spare map and pin order of the grade
+# The grade's own spares, none used, and its pins, which must equal
+# revision A's. Both tables are committed under doc/generated.
+FAST_DEF_flim_partition := $(FAST)/flim_partition/final/flim_partition.def
+FAST_DEF_flim_top := $(FAST)/flim_top/final/flim_top.def
+FAST_NAME := the 1.12 GHz grade
+fast_spare_map = $(PYTHON) scripts/spare_map.py --def-a $(FAST_DEF_$(1)) --def-b $(FAST_DEF_$(1)) --change - \
+  --names '$(FAST_NAME)' '$(FAST_NAME)' -o $(2)/$(1)_fast_spares.tsv
+fast_pin_table = $(PYTHON) scripts/pin_order.py $(FAST_DEF_$(1)) --compare $(DEF_A_$(1)) \
+  --names '$(FAST_NAME)' 'revision A' -o $(2)/$(1)_fast_pins.tsv
+
+.PHONY: fast-generated check-fast-generated
+fast-generated: layout-fast $(DEF_A_flim_partition) $(DEF_A_flim_top)
+	@mkdir -p $(GENERATED)
+	$(foreach level,$(FAST_LEVELS),$(call fast_spare_map,$(level),$(GENERATED)) && $(call fast_pin_table,$(level),$(GENERATED)) && ) true
+
+check-fast-generated: layout-fast $(DEF_A_flim_partition) $(DEF_A_flim_top)
+	@mkdir -p $(FAST)/generated
+	$(foreach level,$(FAST_LEVELS),$(call fast_spare_map,$(level),$(FAST)/generated) && $(call fast_pin_table,$(level),$(FAST)/generated) && ) true
+	@status=0; for table in $(foreach level,$(FAST_LEVELS),$(level)_fast_spares $(level)_fast_pins); do \
+	  diff -u $(GENERATED)/$$table.tsv $(FAST)/generated/$$table.tsv || status=1; done; \
+	if [ $$status -ne 0 ]; then echo "grade tables: committed tables differ from the layouts (make fast-generated)"; exit 1; fi
+	@echo "grade tables: committed spare maps and pin orders match the layouts"
+
+# With the layouts' targets, the equivalence of both final netlists, the
+# stream stage's bench case and the committed tables
+checks-fast-all: checks-fast checks-fast-layout equivalence-fast bench-fast-ready-case check-fast-generated
 
 # Sign-off of the grade, partition first
 signoff-fast: signoff-fast-flim_top

@@ -19,12 +19,24 @@ if {$::env(STAGE_SPEF) ne ""} {
 
 # One row a path: the launching pin is the second point, which for a
 # partition's view is its output pin rather than its clock pin.
+# Beside the worst path to each endpoint, the worst paths from the inputs
+# and through the partitions' outputs, which a register path to the same
+# endpoint would otherwise hide.
 proc write_paths {check file} {
     set delay [expr {$check eq "setup" ? "max" : "min"}]
     set out [open $file w]
     puts $out "slack_ps\tstart_clock\tend_clock\tstartpoint\tlaunch\tendpoint"
-    foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1000000 \
-                          -endpoint_path_count 1 -sort_by_slack] {
+    set queries [list {} [list -from [all_inputs]]]
+    set partition_outputs [get_pins -quiet -filter "direction == output" u_part*/*]
+    if {[llength $partition_outputs]} {
+        lappend queries [list -through $partition_outputs]
+    }
+    set path_ends {}
+    foreach query $queries {
+        lappend path_ends {*}[find_timing_paths -path_delay $delay -group_path_count 1000000 \
+                                  -endpoint_path_count 1 -sort_by_slack {*}$query]
+    }
+    foreach path_end $path_ends {
         set points [get_property $path_end points]
         set launch [get_property [lindex $points [expr {[llength $points] > 1 ? 1 : 0}]] pin]
         set start_clock [get_property $path_end startpoint_clock]

@@ -13,7 +13,13 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 buffer_ports
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+
+# A layout may give a level's setup repair options of its own.
+set repair_args {}
+if {[info exists ::env(SETUP_REPAIR_ARGS_$::env(DESIGN))]} {
+    set repair_args $::env(SETUP_REPAIR_ARGS_$::env(DESIGN))
+}
+repair_timing -setup {*}$repair_args
 detailed_placement
 check_placement -verbose
 
