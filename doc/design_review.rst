@@ -109,6 +109,53 @@ argument.
      - medium
      - Every core register balanced to about 550 ps.
      - Flat timing across the hierarchy at both corners
+   * - DR-14
+     - The grade's plan named queue depth 8 as revision A's, so keeping 16
+       looked like doubling the queues in A's outline (62 to 67%).
+     - medium
+     - None needed in the design: revision A was built at 16 (53.3%
+       placed), and the grade keeps 16 in A's outline.
+     - The grade's placed utilization in ``make checks-fast-layout``
+       (53.3%), sign-off ``goals`` on the die area and the frozen outline
+   * - DR-15
+     - With ``axis_tready`` 1, 1, 1, 0, 1, 1 and the buffer advancing on a
+       registered copy, beat 2 is replaced while the sink holds and beat 3
+       is taken twice, in a frame that still has 8,192 beats.
+     - high
+     - A two-entry output stage that ``axis_tready`` enables in its own
+       cycle. Pointers, fill count and credits follow a registered copy of
+       the handshake.
+     - ``backpressure`` run of the locked bench on the grade, the readout
+       figure, and ``make bench-fast-ready-case``, where a registered ready
+       must fail the ``backpressure`` run on its beats
+   * - DR-16
+     - A stage between ``frm_start`` and the sweep ports moves every word's
+       sweep one cycle, and stages on the return lengthen the credit loop.
+     - medium
+     - The grade is revision B cycle for cycle at its ports. Its only RTL
+       change, the output stage, works inside the existing cycles.
+     - The locked bench on the grade (frame assignment, first beat,
+       readout cycles), the grade's partition RTL equal to B's file for
+       file, ``make equivalence-fast`` on the final netlists
+   * - DR-17
+     - Moving the strip's registers about 45 ps earlier gains the lane
+       inputs and takes the same from ``evt_ready``, the partition-to-strip
+       paths at SS and the strip-to-partition hold at FF.
+     - medium
+     - The lane inputs are recovered inside the partition, whose layout
+       closes them 70 ps tighter for setup and 20 ps for hold. The strip's
+       clock stays where revision A put it.
+     - Every boundary class at SS and FF in ``make classes-fast`` (run
+       record Budgets of the 1.12 GHz grade), flat timing and the insertion
+       and skew check in ``make checks-fast``
+   * - DR-18
+     - With the grade's levels in ``make signoff`` from its first layout,
+       that run fails and no run shows revisions A and B signed off.
+     - medium
+     - ``make signoff`` signs off A and B alone, and ``make signoff-fast``
+       the grade, until the grade's release run signs off all six.
+     - The grade's release run, and ``make signoff`` of A and B from a
+       clean checkout
    * - R2-1
      - Asynchronous reset assertion into the gating of ``evt_ready`` and
        ``axis_tvalid`` is an untimed path.

@@ -273,3 +273,48 @@ hold at FF into the write data (+16.8 ps), all from the sign-off timing of
 the release 1.1 run. The worst paths of both levels do not touch an SRAM.
 The power and IR figures take each SRAM at 3 mW, the partition's limit, and
 not from its view, so their SRAM share is an estimate too.
+
+Speed grade at 1.12 GHz
+-----------------------
+
+The grade ``flim_top_fast`` runs ``core_clk`` at 1.12 GHz (0.892857 ns, 14
+times the laser rate) and carries revision B's behaviour. It takes revision
+A's or B's place in the chip without a change there: the outline, ports, pin
+order, pin layers and abstract are A's, checked against A's final databases
+by sign-off's frozen items and by ``make check-fast-generated``, which holds
+the grade's pin tables to A's. The port budgets are the same in ps, the
+fabric clock, reset and test are unchanged, and every latency of the
+interface document's Fixed latencies section holds.
+
+What differs for the chip is the clock and its figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Revision A and B
+     - Grade
+   * - ``core_clk`` period
+     - 0.961538 ns
+     - 0.892857 ns
+   * - Insertion at SS, latest register
+     - 526 ps
+     - 525 ps
+   * - Strip's registers, mean at SS
+     - 519 ps
+     - 519 ps
+   * - Partitions' registers, mean at SS
+     - 474 to 478 ps
+     - 484 to 490 ps
+   * - Skew across partitions at SS
+     - 4 ps
+     - 6 ps
+
+The grade's figures are from ``make checks-fast`` on its final layouts
+(run record Budgets of the 1.12 GHz grade), A's from release 1.1. The front
+end that launches the lanes must be balanced to the block's mean register
+arrival, as for revision A. ``make handoff`` gathers the grade's views under
+``build/handoff/flim_partition_fast`` and ``build/handoff/flim_top_fast``,
+with the grade's own constraints, and doc/generated holds its pin tables
+and spare maps.

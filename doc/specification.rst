@@ -768,6 +768,73 @@ given power density. At 50 um bumps the top's own drop was estimated at about
 3%, and
 at 35 um it scales to 3% x (35/50)^2, about 1.5%, inside its 2.4% share.
 
+Speed grade at 1.12 GHz
+-----------------------
+
+The block has a second grade with ``core_clk`` at 1.12 GHz (0.892857 ns,
+14 cycles of the 80 MHz laser). Its levels are ``flim_partition_fast`` and
+``flim_top_fast``. They carry revision B's function and are laid out afresh
+on revision A's floorplan scripts, with A's outline, ports, pin order, pin
+layers, SRAM columns and partition row, so the grade drops into the slot of
+revision A or B. Everything but the core period is as above: the fabric
+clock, shift mode, uncertainty and derates, the top's port budgets in ps,
+the clock limits, SLVT, utilization, channels, IR drop, spares, throughput,
+readout and ``QUEUE_DEPTH`` 16.
+
+At its ports the grade is revision B cycle for cycle. Every figure of the
+interface document's Fixed latencies section holds, so every word falls in
+the same frame and the output buffer's credit loop is unchanged. The RTL
+differs from revision B only inside the output buffer and the gather.
+``axis_tready`` arrives 480 ps into a 893 ps cycle, and in revision B it
+also ran the FIFO's pointers and fill count and the gather's credits. In
+the grade the buffer ends in a two-entry stage, a head that drives the
+port and a spare behind it. ``axis_tready`` enables only the stage, and it
+selects between two values of ``frm_busy`` that are formed ahead of it, so
+that ``frm_busy`` still falls at the edge that takes the last beat. The
+pointers, fill count and credits follow a registered copy of the handshake,
+and the gather counts the credit still in that register as returned, so
+commands issue on exactly revision B's cycles. A registered ``axis_tready``
+alone would be wrong: with ready 1, 1, 1, 0 the stage would advance on the
+stale 1 and lose a beat.
+
+Port budgets of the grade's partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivation is the one for revision A at the new period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Ports
+     - Budget
+     - Derivation
+   * - ``evt_*``
+     - 415 ps
+     - The top's 385 ps plus 30 ps for its port buffer and wire, as in
+       revision A. The partition keeps 892.9 - 415 - 30 = 447.9 ps.
+   * - ``swp_*``, ``init_done``, ``core_rst_n``
+     - 446 ps
+     - Half of the 892.9 ps cycle to the top's strip and half to the
+       partition.
+
+At the top the lane inputs count from the strip's registers, which see the
+clock about 35 ps after the partitions' registers at SS and about 20 ps
+after them at FF. The lane buffer and its wire take up to 40 ps, and the
+slower edge at the partition's pins costs more inside. In the grade's first
+layout the top's lane inputs came out 74 ps worse for setup and 13 ps worse
+for hold than the partition's own figures (run record Budgets of the
+1.12 GHz grade). The partition's layout therefore closes its lane inputs
+against 485 ps for setup and -20 ps for hold. Sign-off still holds it to
+415 ps and 0 ps, and the top's clock stays as in revision A.
+
+SLVT follows one rule at both levels, as in revision A. Flops, the clock
+tree's buffers, spares and tie cells are never SLVT, since synthesis may not
+use an SLVT flop and the tree and spare scripts name LVT cells. Any other
+cell, clock gates included, may be SLVT where synthesis maps for delay or
+where repair works a path under its setup margin. The share is measured on
+the final netlists of every level against the 25% limit.
+
 Protocol models
 ---------------
 

@@ -151,6 +151,17 @@ check-fast-generated: layout-fast $(DEF_A_flim_partition) $(DEF_A_flim_top)
 # stream stage's bench case and the committed tables
 checks-fast-all: checks-fast checks-fast-layout equivalence-fast bench-fast-ready-case check-fast-generated
 
+# Final files and views of the grade for the hand-off
+# The grade's make builds them; its stages are redone only on new content,
+# and so is every stage that reads them here.
+FAST_FINAL_FILES := $(foreach level,$(FAST_LEVELS),$(addprefix $(FAST)/$(level)/final/$(level).,odb def v spef gds)) \
+  $(addprefix $(FAST)/flim_partition/views/flim_partition,.lef _SS.lib _TT.lib _FF.lib) \
+  $(addprefix $(FAST)/flim_top/views/flim_top,.lef _SS.lib _TT.lib _FF.lib)
+.PHONY: fast-final
+$(FAST_FINAL_FILES): fast-final ;
+fast-final: fast-rtl
+	$(fast_make) $(addprefix gds-,$(FAST_LEVELS)) partition-views $(FAST)/flim_top/views/flim_top_SS.lib
+
 # Sign-off of the grade, partition first
 signoff-fast: signoff-fast-flim_top
 signoff-fast-flim_top: signoff-fast-flim_partition

@@ -92,19 +92,24 @@ pin-order-case: $(HANDOFF_DEFS)
 # and corner (LEVEL_CORNER.MODE.sdc), with every port budget counted from
 # the register that the procedure picks in that corner. One corner a
 # session, on one thread.
-HANDOFF_FOLDERS := flim_partition flim_top flim_partition_revb flim_top_revb
+HANDOFF_FOLDERS := flim_partition flim_top flim_partition_revb flim_top_revb flim_partition_fast flim_top_fast
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SDC_DIR := $(BUILD)/handoff_sdc
 BUDGET_PROCEDURE := /opt/signoff/sdc.tcl
-handoff_level = $(patsubst %_revb,%,$(1))
+handoff_level = $(patsubst %_fast,%,$(patsubst %_revb,%,$(1)))
+# The grade's functional constraints are its own, its shift constraints A's.
+handoff_source = $(or $(wildcard constraints/$(1).$(2).sdc),constraints/$(call handoff_level,$(1)).$(2).sdc)
 HANDOFF_FINAL_flim_partition = $(BUILD)/flim_partition/final/flim_partition
 HANDOFF_FINAL_flim_top = $(BUILD)/flim_top/final/flim_top
 HANDOFF_FINAL_flim_partition_revb = $(PARTITION_REVB_FINAL)/flim_partition
 HANDOFF_FINAL_flim_top_revb = $(REVB_DIR)/final/flim_top
+HANDOFF_FINAL_flim_partition_fast = $(FAST)/flim_partition/final/flim_partition
+HANDOFF_FINAL_flim_top_fast = $(FAST)/flim_top/final/flim_top
 # Each top reads the partition views of its own revision.
 HANDOFF_MACRO_VIEWS_flim_top = $(PARTITION_VIEWS)
 HANDOFF_MACRO_VIEWS_flim_top_revb = $(REVB_PARTITION_VIEWS)
+HANDOFF_MACRO_VIEWS_flim_top_fast = $(FAST)/flim_partition/views
 handoff_macro_lib = $(if $(HANDOFF_MACRO_VIEWS_$(1)),$(HANDOFF_MACRO_VIEWS_$(1))/flim_partition_$(2).lib)
 handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(HANDOFF_SDC_DIR)/$(1)/$(call handoff_level,$(1))_$(corner).$(mode).sdc))
@@ -112,14 +117,14 @@ handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNER
 # $(1) folder, $(2) mode, $(3) corner
 define handoff_sdc_stage
 STAMP_FILES_handoff_sdc.$(1).$(2).$(3) = $(HANDOFF_FINAL_$(1)).odb $(HANDOFF_FINAL_$(1)).spef \
-  constraints/$(call handoff_level,$(1)).$(2).sdc $(call handoff_macro_lib,$(1),$(3)) \
+  $(call handoff_source,$(1),$(2)) $(call handoff_macro_lib,$(1),$(3)) \
   $(BUDGET_PROCEDURE) flow/handoff_sdc.tcl flow/handoff.mk
 STAMP_SETTINGS_handoff_sdc.$(1).$(2).$(3) = $(LIBS_$(3)) $(SRAM_LIB)
 $(STAMPS)/handoff_sdc.$(1).$(2).$(3).sha: $(HANDOFF_FINAL_$(1)).odb $(HANDOFF_FINAL_$(1)).spef \
   $(call handoff_macro_lib,$(1),$(3))
 $(HANDOFF_SDC_DIR)/$(1)/$(call handoff_level,$(1))_$(3).$(2).sdc: $(STAMPS)/handoff_sdc.$(1).$(2).$(3).sha
 	@mkdir -p $$(@D)
-	@THREADS=1 CORNER=$(3) SOURCE_SDC=constraints/$(call handoff_level,$(1)).$(2).sdc OUT=$$@ \
+	@THREADS=1 CORNER=$(3) SOURCE_SDC=$(call handoff_source,$(1),$(2)) OUT=$$@ \
 	  HANDOFF_LIBS='$(LIBS_$(3)) $(SRAM_LIB) $(call handoff_macro_lib,$(1),$(3))' \
 	  DATABASE=$(HANDOFF_FINAL_$(1)).odb SPEF=$(HANDOFF_FINAL_$(1)).spef \
 	  $(PNR) -exit flow/handoff_sdc.tcl > $$(@:.sdc=.log) 2>&1 || { tail -20 $$(@:.sdc=.log); exit 1; }
@@ -152,6 +157,12 @@ HANDOFF_REVB_flim_top = $(addprefix $(REVB_DIR)/final/flim_top.,gds v spef) \
   $(call handoff_sdcs,flim_top_revb)
 $(TOP_VIEWS)/flim_top.lef $(TOP_VIEWS)/flim_top_TT.lib $(TOP_VIEWS)/flim_top_FF.lib: $(TOP_LIB_SS)
 $(REVB_VIEWS)/flim_top.lef $(REVB_VIEWS)/flim_top_TT.lib $(REVB_VIEWS)/flim_top_FF.lib: $(REVB_TOP_LIB_SS)
+HANDOFF_FAST_flim_partition = $(addprefix $(FAST)/flim_partition/final/flim_partition.,gds v spef) \
+  $(addprefix $(FAST)/flim_partition/views/flim_partition,.lef _SS.lib _TT.lib _FF.lib) \
+  $(call handoff_sdcs,flim_partition_fast)
+HANDOFF_FAST_flim_top = $(addprefix $(FAST)/flim_top/final/flim_top.,gds v spef) \
+  $(addprefix $(FAST)/flim_top/views/flim_top,.lef _SS.lib _TT.lib _FF.lib) \
+  $(call handoff_sdcs,flim_top_fast)
 
 # $(1) folder under build/handoff, $(2) files
 define gather_views
@@ -163,14 +174,17 @@ define gather_views
 	@echo "$(1): $$(ls $(HANDOFF)/$(1) | tr '\n' ' ')"
 endef
 
-.PHONY: handoff handoff-a
-handoff: handoff-a handoff-revb check-handoff-constraints check-handoff-constraints-case
+.PHONY: handoff handoff-a handoff-fast
+handoff: handoff-a handoff-revb handoff-fast check-handoff-constraints check-handoff-constraints-case
 handoff-a: $(HANDOFF_A_flim_partition) $(HANDOFF_A_flim_top)
 	$(call gather_views,flim_partition,$(HANDOFF_A_flim_partition))
 	$(call gather_views,flim_top,$(HANDOFF_A_flim_top))
 handoff-revb: $(HANDOFF_REVB_flim_partition) $(HANDOFF_REVB_flim_top)
 	$(call gather_views,flim_partition_revb,$(HANDOFF_REVB_flim_partition))
 	$(call gather_views,flim_top_revb,$(HANDOFF_REVB_flim_top))
+handoff-fast: $(HANDOFF_FAST_flim_partition) $(HANDOFF_FAST_flim_top)
+	$(call gather_views,flim_partition_fast,$(HANDOFF_FAST_flim_partition))
+	$(call gather_views,flim_top_fast,$(HANDOFF_FAST_flim_top))
 
 # Load check of the hand-off constraints
 # Each folder, mode and corner is read in a fresh timing session that holds
@@ -187,8 +201,11 @@ HANDOFF_GATHER_flim_partition := handoff-a
 HANDOFF_GATHER_flim_top := handoff-a
 HANDOFF_GATHER_flim_partition_revb := handoff-revb
 HANDOFF_GATHER_flim_top_revb := handoff-revb
+HANDOFF_GATHER_flim_partition_fast := handoff-fast
+HANDOFF_GATHER_flim_top_fast := handoff-fast
 HANDOFF_MACRO_FOLDER_flim_top := flim_partition
 HANDOFF_MACRO_FOLDER_flim_top_revb := flim_partition_revb
+HANDOFF_MACRO_FOLDER_flim_top_fast := flim_partition_fast
 handoff_load_libs = $(LIBS_$(2)) $(SRAM_LIB) \
   $(if $(HANDOFF_MACRO_FOLDER_$(1)),$(HANDOFF)/$(HANDOFF_MACRO_FOLDER_$(1))/flim_partition_$(2).lib)
 HANDOFF_SESSIONS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
