@@ -141,15 +141,21 @@ signoff-early-ci:
 	$(MAKE) --no-print-directory signoff-early-flim_partition
 	$(MAKE) --no-print-directory signoff-early-flim_top EARLY_INPUT_flim_top=$(BUILD)/flim_top/synth/synth.v
 
-# Both levels of both revisions, each level after the partition of its
-# revision. The four runs go one at a time, since two at once would crowd
-# the machine's memory. SIGNOFF_FLAGS=--release makes it the release run.
+# Both levels of revisions A and B and of the 1.12 GHz grade, each level
+# after the partition of its configuration. The six runs go one at a time,
+# since two at once would crowd the machine's memory. SIGNOFF_FLAGS=--release
+# makes it the release run.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff-levels
+# The grade's own checks follow its sign-off in the same line, because both
+# start the grade's make, and two of those at once would build the same
+# stages side by side.
 signoff: signoff-levels checks-scan equivalence-final checks-revb-all
 signoff-levels:
 	$(MAKE) --no-print-directory signoff-flim_top
 	$(MAKE) --no-print-directory signoff-flim_top_revb
+	$(MAKE) --no-print-directory signoff-fast
+	$(MAKE) --no-print-directory checks-fast-all
 signoff-flim_top: signoff-flim_partition
 signoff-flim_top_revb: signoff-flim_partition_revb
 $(addprefix signoff-,$(DESIGNS)): signoff-%: $(SRAM_LIB_SIGNOFF)

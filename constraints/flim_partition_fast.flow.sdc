@@ -32,11 +32,13 @@ set core [at_mean_arrival core_clk]
 # Event lanes, north edge
 # The top gives its lane ports 385 ps, plus at most 30 ps of port buffer and
 # wire down to our north pins. At the top the lane ports count from the
-# strip's registers, which see the clock about 70 ps after ours at SS and
-# about 25 ps before ours at FF. The flow therefore closes the lane inputs
-# 70 ps tighter for setup and 20 ps tighter for hold than the 415 ps budget
-# that sign-off holds us to, so that the lanes are recovered in here and not
-# by moving the top's clock.
+# strip's registers, which see the clock about 35 ps after ours at SS, and
+# the top's lane buffer drives our pins with a slower edge than our driver
+# here. The grade's first layout met these paths at the top 74 ps worse for
+# setup and 13 ps worse for hold than here. The flow therefore closes the
+# lane inputs 70 ps tighter for setup and 20 ps tighter for hold than the
+# 415 ps budget that sign-off holds us to, so that the lanes are recovered in
+# here and not by moving the top's clock.
 set lane_inputs [get_ports {evt_valid* evt_data*}]
 set lane_outputs [get_ports evt_ready*]
 set_input_delay {*}$core -max 485 $lane_inputs

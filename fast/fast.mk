@@ -149,7 +149,19 @@ check-fast-generated: layout-fast $(DEF_A_flim_partition) $(DEF_A_flim_top)
 
 # With the layouts' targets, the equivalence of both final netlists, the
 # stream stage's bench case and the committed tables
-checks-fast-all: checks-fast checks-fast-layout equivalence-fast bench-fast-ready-case check-fast-generated
+# One at a time, since each starts the grade's make.
+checks-fast-all:
+	$(MAKE) --no-print-directory checks-fast
+	$(MAKE) --no-print-directory checks-fast-layout
+	$(MAKE) --no-print-directory equivalence-fast
+	$(MAKE) --no-print-directory bench-fast-ready-case
+	$(MAKE) --no-print-directory check-fast-generated
+
+# Pictures of the grade's routed levels
+.PHONY: pictures-fast
+pictures-fast: fast-rtl
+	$(fast_make) $(foreach level,$(FAST_LEVELS),$(FAST)/$(level)/final/routed.png)
+	$(foreach level,$(FAST_LEVELS),cp $(FAST)/$(level)/final/routed.png doc/images/$(level)_fast_routed.png &&) true
 
 # Final files and views of the grade for the hand-off
 # The grade's make builds them; its stages are redone only on new content,

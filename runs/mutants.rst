@@ -227,3 +227,13 @@ the side-by-side runs above. The reset check finds a stale operation in every
 bank only through ``reset_sweep``, and in the other runs only where a reset
 happens to meet one. The other function and layout checks of sign-off were
 not rerun.
+
+The 1.12 GHz grade
+------------------
+
+The grade's top has revision A's survivor, mutant 7. Its partition, whose
+RTL is revision B's, has a survivor of its own in the draw of its
+configuration: mutant 15, the ``slot_popped`` term of ``flim_bank_queue``
+line 68 held at 0 in bank 1. It was neither caught nor shown equivalent,
+and the grade's bench is locked, so it is listed as a weakness of the bench
+(run record Sign-off of the 1.12 GHz grade).

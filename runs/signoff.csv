@@ -14,6 +14,24 @@ flim_partition,setup_slack_ns,0.056954
 flim_partition,synth_cells,17674
 flim_partition,timed_endpoints,16511
 flim_partition,wire_length_um,120690
+flim_partition_fast,bench_events_per_cycle,32
+flim_partition_fast,bench_low_count_pixels,224
+flim_partition_fast,bench_merges,64
+flim_partition_fast,bench_pinned_events_per_cycle,3.9377
+flim_partition_fast,bench_random_valid_pixels,246
+flim_partition_fast,bench_readout_cycles,8192
+flim_partition_fast,cell_area_um2,2909.92
+flim_partition_fast,core_area_um2,6608.49
+flim_partition_fast,die_area_um2,9806.86
+flim_partition_fast,excepted_endpoints,0
+flim_partition_fast,exceptions,2
+flim_partition_fast,hold_slack_ns,0.008628
+flim_partition_fast,period_ns,0.892857
+flim_partition_fast,power_mw,33.2138
+flim_partition_fast,setup_slack_ns,0.059529
+flim_partition_fast,synth_cells,17567
+flim_partition_fast,timed_endpoints,16511
+flim_partition_fast,wire_length_um,119762
 flim_partition_revb,bench_events_per_cycle,32
 flim_partition_revb,bench_low_count_pixels,229
 flim_partition_revb,bench_merges,64
@@ -48,6 +66,25 @@ flim_top,setup_slack_ns,0.001399
 flim_top,synth_cells,17703
 flim_top,timed_endpoints,28484
 flim_top,wire_length_um,230981
+flim_top_fast,bench_events_per_cycle,32
+flim_top_fast,bench_low_count_pixels,224
+flim_top_fast,bench_merges,64
+flim_top_fast,bench_pinned_events_per_cycle,3.9377
+flim_top_fast,bench_random_valid_pixels,246
+flim_top_fast,bench_readout_cycles,8192
+flim_top_fast,cell_area_um2,3807.68
+flim_top_fast,core_area_um2,102002
+flim_top_fast,die_area_um2,103716
+flim_top_fast,excepted_endpoints,1066
+flim_top_fast,exceptions,12
+flim_top_fast,hold_slack_ns,0.011201
+flim_top_fast,max_delays_ns,10.8929
+flim_top_fast,period_ns,0.892857
+flim_top_fast,power_mw,279.843
+flim_top_fast,setup_slack_ns,0.01569
+flim_top_fast,synth_cells,18174
+flim_top_fast,timed_endpoints,28829
+flim_top_fast,wire_length_um,235510
 flim_top_revb,bench_events_per_cycle,32
 flim_top_revb,bench_low_count_pixels,229
 flim_top_revb,bench_merges,64
