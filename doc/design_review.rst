@@ -154,8 +154,9 @@ argument.
      - medium
      - ``make signoff`` signs off A and B alone, and ``make signoff-fast``
        the grade, until the grade's release run signs off all six.
-     - The grade's release run, and ``make signoff`` of A and B from a
-       clean checkout
+     - The release 2.0 run: one ``make signoff`` from a clean checkout
+       that passed A, B and the grade, A's and B's figures equal to
+       release 1.1's (run record Release 2.0)
    * - R2-1
      - Asynchronous reset assertion into the gating of ``evt_ready`` and
        ``axis_tvalid`` is an untimed path.

@@ -22,31 +22,22 @@ tools behind each step.
 
 ## Status
 
-Release 1.2 is commit e2ef731. It adds hand-off constraints that load in any
-SDC timer: plain SDC for each mode and corner of both levels of both
-revisions, written from the final databases and each read in a fresh timing
-session by `make check-handoff-constraints`. One `make handoff` from a clean
-clone of that commit rebuilt both revisions and gave all four hand-off
-folders with their manifests, and all 24 constraint files loaded with no
-warning and no gap (run record Release 1.2). No signed-off input changed:
-that run's four final DEFs are identical to release 1.1's. The sign-off
-figures below therefore stand from release 1.1's run.
+Release 2.0 is commit 7276906. It adds the 1.12 GHz grade
+(`flim_partition_fast`, `flim_top_fast`): revision B's function, laid out
+afresh at 0.892857 ns on revision A's floorplan, with A's outline, ports,
+pins and pin order, so that it drops into A's or B's slot. One
+`make signoff SIGNOFF_FLAGS=--release` from a clean clone of that commit
+rebuilt revisions A, B and the grade from committed files and gave SIGNOFF
+PASS with `--release` on all six configurations (`flim_partition`,
+`flim_top`, `flim_partition_revb`, `flim_top_revb`, `flim_partition_fast`,
+`flim_top_fast`), and the project's own checks passed on every revision, in
+4,867 s (81 minutes) (run record Release 2.0). signoff/pending is empty.
 
-Release 1.1 is commit bea8400. It holds two revisions of the block, and both
-are signed off: one `make signoff SIGNOFF_FLAGS=--release` from a clean
-clone of that commit rebuilt both levels of revision A from committed files,
-made revision B from A's routed databases, and gave SIGNOFF PASS with
-`--release` on all four configurations (`flim_partition`,
-`flim_top`, `flim_partition_revb`, `flim_top_revb`), with revision B's
-directed cases inside the signed-off bench. The project's own checks passed
-on the layouts of both revisions in the same run. The verdict lines and the
-run's time are in the run record Release 1.1. Release 1.0 (commit 623be95)
-had the same layouts and figures, with B's directed cases outside its
-sign-off (run record Release 1.0). signoff/pending is empty.
-
-The 1.12 GHz grade (`flim_partition_fast`, `flim_top_fast`) is in work
-after e2ef731 and is not released; `make signoff` signs off revisions A and
-B alone, and `make signoff-fast` the grade.
+Release 1.2 (commit e2ef731) added hand-off constraints that load in any SDC
+timer, read each in a fresh timing session (run record Release 1.2).
+Release 1.1 (commit bea8400) signed off revisions A and B, and release 1.0
+(623be95) had the same layouts. The figures of A and B below come from
+release 1.1's run and equal release 2.0's.
 
 Closed:
 
@@ -80,8 +71,18 @@ Closed:
   and repeats exactly, under `make model`, outside the landing tests
   (specification, section Protocol models).
 
+* The 1.12 GHz grade: setup at SS +59.5 ps (partition) and +15.7 ps (top)
+  against the +10 ps aim, with the lane inputs recovered inside the
+  partition and the stream's output stage of design review DR-15; the
+  grade is revision B cycle for cycle at its ports (run records Budgets of
+  the 1.12 GHz grade and Sign-off of the 1.12 GHz grade).
+
 Open:
 
+* The grade's partition has a survivor of its own, mutant 15 (a term of
+  the queue's slot select in bank 1 held at 0). It was neither caught nor
+  shown equivalent, and the grade's bench is locked, so it stands as a
+  weakness of the bench (run record Sign-off of the 1.12 GHz grade).
 * The top's survivor stands as a survivor; it was shown equivalent by
   reasoning and a lockstep simulation, not by a formal proof.
 * The `[frozen]` tables of revision B list the rerouted nets whose V1 cuts
@@ -137,6 +138,28 @@ The worst paths, by name (the same in both revisions):
 | Partition | +57.0 ps, `g_lane[0].u_slice.head_valid` to `g_bank[5].u_bank.u_queue.entry[14][0]` | +8.8 ps, scan path from `spare_r7c2_flop` to `g_bank[1].u_bank.u_queue.entry[4][1]` |
 | Top | +17.1 ps (+17.4 ps in B), `axis_tready` to `u_out_buffer.fill[5]` | +11.4 ps, scan path from `g_lane[0].u_lane.u_divider.payload[11][7]` to `payload[1][0]` |
 
+### The 1.12 GHz grade
+
+Every figure comes from the release 2.0 run of commit 7276906.
+
+| Target | Limit | Partition | Top | Source |
+|---|---|---|---|---|
+| Core clock, setup at SS | 1.12 GHz (0.892857 ns), aim +10 ps | +59.5 ps | +15.7 ps | sign-off `slack` |
+| Hold at SS and FF | 0 ps | +28.5 ps (SS), +8.6 ps (FF) | +32.4 ps (SS), +11.2 ps (FF) | sign-off `slack` |
+| Shift mode, setup / hold | 100 MHz | +6.21 ns / +8.6 ps | +6.14 ns / +11.2 ps | sign-off `slack` |
+| Port budgets | as revision A's, in ps | derived 415 / 446 ps | as specified | sign-off `sdc` |
+| Static IR drop | 0.6% + 2.4% | 0.19% | 1.04% (at the bumps) | sign-off `ir` |
+| Power, bench workload at TT | n/a | 33.2 mW | 279.8 mW | sign-off `power` |
+| Cells (estimate) | 22,000 and 16,000 | 21,980 | 25,782 | sign-off `placement` |
+| Outline, pins, pin order against revision A | unchanged | 0 changes | 0 changes | sign-off `frozen`, `goals` |
+| Throughput, readout | 32 events per cycle, 8,192 cycles | 32.0, 8,192 | the same runs | sign-off `bench` |
+| Function checks | pass | bench, coverage 100%, mutants 29/30 and 20/20 | bench, coverage 100%, mutants 29/30 and 20/20 | sign-off `bench`, `coverage`, `mutants` |
+| Core insertion delay, skew | 595 ps, 100 ps | n/a | 525 ps, 6 ps | `make checks-fast` |
+| Flat timing across the hierarchy | 0 ps | n/a | setup +40.3 ps, hold +4.3 ps, lane-input hold +19.6 ps | `make checks-fast` |
+| SLVT share, all levels | 25% | 4.30% | 4.56% over 201,686 cells | `make checks-fast` |
+| Partition utilization | 52% | 53.25% placed | n/a | flow summary |
+| Scan chains | 8 and 16 | 8 chains of 380 or 381 | 16 chains, every chain shifts | `make checks-fast` |
+
 The top holds 25,331 cells of its own, among them 1,330 spare cells with
 their ties, 448 lane port buffers and the hold buffers of the post-route
 repair, which is why it is over its 16,000-cell estimate.
@@ -153,9 +176,10 @@ verdict `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing tests that `.ci/run` calls: design, bench, coverage and mutant checks of both levels, the partition's flow through global placement with its placed checks and equivalence with the RTL, early sign-off of both levels, the floorplan and scan target checks, and the reference model's tests (about 10 minutes) |
+| `make test` | the landing tests that `.ci/run` calls: design, bench, coverage and mutant checks of both levels, the partition's flow through global placement with its placed checks and equivalence with the RTL, early sign-off of both levels, the floorplan and scan target checks, the reference model's tests, and for the 1.12 GHz grade the partition through placement with its placed checks and equivalence, the early sign-off of both levels and the path-class report's case (17 minutes from a clean clone at 5718589, beside a sign-off run) |
 | `make all` | every result from committed files: both levels of both revisions to GDS, the pictures and the hand-off views |
-| `make signoff` | both levels of both revisions through the sign-off command, one at a time, and the project's own checks on both revisions (flat timing, clock insertion and skew, SLVT share, scan shift, reset of control outputs, equivalence of the final netlists, and revision B's routing, base-layer, proof and bench checks); `SIGNOFF_FLAGS=--release` makes it the release run |
+| `make signoff` | both levels of revisions A and B and of the 1.12 GHz grade through the sign-off command, one at a time, and the project's own checks on every revision (flat timing, clock insertion and skew, SLVT share, scan shift, reset of control outputs, equivalence of the final netlists, revision B's routing, base-layer, proof and bench checks, and the grade's floorplan and scan targets, tables and stream-stage case); `SIGNOFF_FLAGS=--release` makes it the release run |
+| `make layout-fast`, `make signoff-fast`, `make checks-fast-all`, `make classes-fast` | the grade's layout to GDS, its sign-off, its own checks, and the worst slack of each path class at placement and on the routed levels |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and plain SDC of each mode and corner of each level and revision under `build/handoff`, each folder with a manifest of sizes and SHA-256; then reads every SDC in a fresh timing session (`check-handoff-constraints`) and its must-fail case |
 | `make spare-map`, `make pin-order` | the spare map and pin order tables in doc/generated, from the final databases |
 | `make bench`, `make bench-four-state` | the testbench runs in Verilator and in the four-state simulator |
