@@ -289,3 +289,38 @@ Not checked
   compared with sign-off's.
 * ``set_units`` was tried only with the kit's libraries in ps and fF.
 * The rules ran on the existing build tree, not from a clean clone.
+
+The 1.12 GHz grade
+------------------
+
+``make handoff`` later also wrote and checked the grade's two folders
+(``flim_partition_fast``, ``flim_top_fast``), whose functional constraints
+are the grade's own and whose shift constraints are revision A's. All 36
+sessions of the six folders loaded with no warning and no gap, at commit
+addc1b7 on the build tree of the grade's sign-off. Against the grade's
+sign-off figures of the release 2.0 run (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Mode
+     - Setup at SS, hand-off
+     - Setup at SS, sign-off
+     - Hold at FF, hand-off
+     - Hold at FF, sign-off
+   * - ``flim_partition_fast``
+     - func
+     - +49.6
+     - +59.5
+     - +8.7
+     - +8.6
+   * - ``flim_top_fast``
+     - func
+     - +14.6
+     - +15.7
+     - +11.9
+     - +11.2
+
+The differences have the causes found above for revisions A and B; they
+were not divided again for the grade.
