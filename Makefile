@@ -147,15 +147,14 @@ signoff-early-ci:
 # makes it the release run.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff-levels
-# The grade's own checks follow its sign-off in the same line, because both
-# start the grade's make, and two of those at once would build the same
-# stages side by side.
+# signoff-fast runs the grade's own checks after its sign-off, in the same
+# line, because both start the grade's make, and two of those at once would
+# build the same stages side by side.
 signoff: signoff-levels checks-scan equivalence-final checks-revb-all
 signoff-levels:
 	$(MAKE) --no-print-directory signoff-flim_top
 	$(MAKE) --no-print-directory signoff-flim_top_revb
 	$(MAKE) --no-print-directory signoff-fast
-	$(MAKE) --no-print-directory checks-fast-all
 signoff-flim_top: signoff-flim_partition
 signoff-flim_top_revb: signoff-flim_partition_revb
 $(addprefix signoff-,$(DESIGNS)): signoff-%: $(SRAM_LIB_SIGNOFF)

@@ -174,8 +174,10 @@ $(FAST_FINAL_FILES): fast-final ;
 fast-final: fast-rtl
 	$(fast_make) $(addprefix gds-,$(FAST_LEVELS)) partition-views $(FAST)/flim_top/views/flim_top_SS.lib
 
-# Sign-off of the grade, partition first
-signoff-fast: signoff-fast-flim_top
+# Sign-off of the grade, partition first, then its own checks
+signoff-fast:
+	$(MAKE) --no-print-directory signoff-fast-flim_top
+	$(MAKE) --no-print-directory checks-fast-all
 signoff-fast-flim_top: signoff-fast-flim_partition
 signoff-fast-flim_partition: fast-rtl $(SRAM_LIB_SIGNOFF)
 	$(fast_make) gds-flim_partition
