@@ -74,7 +74,7 @@ proc command {name args} {
     lappend ::lines [join $words { }]
 }
 
-proc helper {path} {
+proc budget_source {path} {
     if {[file tail $path] ne "sdc.tcl"} {
         error "source $path: only the sign-off budget procedure can be replaced"
     }
@@ -106,7 +106,7 @@ foreach name $sdc_commands {
 foreach name $queries {
     interp alias $plain $name {} query $name
 }
-interp alias $plain source {} helper
+interp alias $plain source {} budget_source
 interp alias $plain at_mean_arrival {} reference
 
 set stream [open $source_sdc]
