@@ -28,3 +28,4 @@ release-1.2,handoff,,,,,,,,e2ef731,clean clone with make -j4 handoff in 415 s; f
 signoff-fast,sign-off PASS --record,0.016,0.000,0.011,0,0,,25782,5718589,make signoff-fast on run 3 layouts in 1770 s; flim_partition_fast 29 and flim_top_fast 30 checks pass; setup SS +59.5 / +15.7 ps; hold FF +8.6 / +11.2 ps; IR 0.19% / 1.04%; partition mutant 15 survives
 ci-5718589,landing tests,,,,,,,,5718589,clean clone .ci/run with empty HOME: 16 passed 0 failed in 1029 s while a sign-off run shared the machine
 release-2.0,sign-off PASS --release,0.016,0.000,0.011,0,0,3807.7,25782,7276906,clean clone with make -j4 signoff SIGNOFF_FLAGS=--release in 4867 s; all six configurations pass (A 29/30, B 30/31, grade 30/31 checks); grade setup SS +59.5 / +15.7 ps hold FF +8.6 / +11.2 ps; own checks pass on every revision; A and B figures and final DEFs equal to release 1.1
+ci-d2318ef,landing tests,,,,,,,,d2318ef,clean clone .ci/run with empty HOME: 16 passed 0 failed in 735 s

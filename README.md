@@ -176,7 +176,7 @@ verdict `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing tests that `.ci/run` calls: design, bench, coverage and mutant checks of both levels, the partition's flow through global placement with its placed checks and equivalence with the RTL, early sign-off of both levels, the floorplan and scan target checks, the reference model's tests, and for the 1.12 GHz grade the partition through placement with its placed checks and equivalence, the early sign-off of both levels and the path-class report's case (17 minutes from a clean clone at 5718589, beside a sign-off run) |
+| `make test` | the landing tests that `.ci/run` calls: design, bench, coverage and mutant checks of both levels, the partition's flow through global placement with its placed checks and equivalence with the RTL, early sign-off of both levels, the floorplan and scan target checks, the reference model's tests, and for the 1.12 GHz grade the partition through placement with its placed checks and equivalence, the early sign-off of both levels and the path-class report's case (about 12 minutes from a clean clone at d2318ef) |
 | `make all` | every result from committed files: both levels of both revisions to GDS, the pictures and the hand-off views |
 | `make signoff` | both levels of revisions A and B and of the 1.12 GHz grade through the sign-off command, one at a time, and the project's own checks on every revision (flat timing, clock insertion and skew, SLVT share, scan shift, reset of control outputs, equivalence of the final netlists, revision B's routing, base-layer, proof and bench checks, and the grade's floorplan and scan targets, tables and stream-stage case); `SIGNOFF_FLAGS=--release` makes it the release run |
 | `make layout-fast`, `make signoff-fast`, `make checks-fast-all`, `make classes-fast` | the grade's layout to GDS; its sign-off followed by its own checks; its own checks alone; the worst slack of each path class at placement and on the routed levels |
