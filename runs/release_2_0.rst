@@ -51,7 +51,9 @@ Own checks, from the run's log::
 Equivalence: A's final netlists, B's rewired partition and top, and the
 grade's final partition and top were each proved equal to their RTL
 (exit 0, seven proofs), and both revision A cases were proved different
-(exit 1). Every must-fail case of the project's checks failed as it must.
+(exit 1). The checker's own verdict lines, by folder, are among the log
+excerpts in the tools' notes. Every must-fail case of the project's checks
+failed as it must.
 
 Figures
 -------
