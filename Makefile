@@ -69,6 +69,7 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include checks/checks.mk
 -include checks/scan.mk
+include checks/queue_reach.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all test ci signoff signoff-function signoff-early equivalence-partition equivalence-final synth synth-counts \
