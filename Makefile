@@ -70,6 +70,7 @@ include tools/tools.mk
 -include checks/checks.mk
 -include checks/scan.mk
 include checks/queue_reach.mk
+-include checks/lane_budget.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all test ci signoff signoff-function signoff-early equivalence-partition equivalence-final synth synth-counts \

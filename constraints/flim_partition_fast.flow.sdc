@@ -30,15 +30,12 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # Event lanes, north edge
-# The top gives its lane ports 385 ps, plus at most 30 ps of port buffer and
-# wire down to our north pins. At the top the lane ports count from the
-# strip's registers, which see the clock about 35 ps after ours at SS, and
-# the top's lane buffer drives our pins with a slower edge than our driver
-# here. The grade's first layout met these paths at the top 74 ps worse for
-# setup and 13 ps worse for hold than here. The flow therefore closes the
-# lane inputs 70 ps tighter for setup and 20 ps tighter for hold than the
-# 415 ps budget that sign-off holds us to, so that the lanes are recovered in
-# here and not by moving the top's clock.
+# The layout closed the lane inputs at 485 ps for setup and -20 ps for hold,
+# against the driver's own edge. Sign-off holds them to the budget derived
+# from the grade's routed top, 497 ps and 0 ps with a slower edge on
+# evt_valid, which is about 12 to 20 ps harder for setup than this. The
+# routed partition meets it, so the layout was not redone; a new layout
+# should take the derived figures here.
 set lane_inputs [get_ports {evt_valid* evt_data*}]
 set lane_outputs [get_ports evt_ready*]
 set_input_delay {*}$core -max 485 $lane_inputs

@@ -13,6 +13,12 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The top's lane buffers reach our evt_valid pins over wire that the top's
+# own lane logic shares, with edges of 20 to 31 ps at SS where the driver
+# above gives 15 ps. 3 fF on those inputs gives 24 ps, the edge at the pin
+# whose setup binds in the top.
+set_load -pin_load 3 [get_ports evt_valid*]
+
 # Derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -28,11 +34,13 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # Event lanes, north edge
-# The top gives its lane ports 385 ps. Between those ports and our north pins
-# lie only the top's port buffer and a few um of wire, 30 ps at most at SS.
+# Derived from the grade's routed top: its 385 ps port budget, its strip
+# reference about 45 ps after ours, its lane buffer and wire, and the wider
+# early-late spread of its longer clock path, less our driver, plus 2 ps.
+# That comes to 497 ps for setup. Hold would allow +6 ps, and we keep 0.
 set lane_inputs [get_ports {evt_valid* evt_data*}]
 set lane_outputs [get_ports evt_ready*]
-set_input_delay {*}$core -max 415 $lane_inputs
+set_input_delay {*}$core -max 497 $lane_inputs
 set_input_delay {*}$core -min 0 $lane_inputs
 set_output_delay {*}$core -max 415 $lane_outputs
 set_output_delay {*}$core -min 0 $lane_outputs

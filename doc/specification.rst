@@ -800,7 +800,9 @@ stale 1 and lose a beat.
 Port budgets of the grade's partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivation is the one for revision A at the new period.
+The strip ports follow revision A's derivation at the new period. The lane
+inputs take a budget derived from the grade's routed top, because the top
+gives them less than revision A's 30 ps allowance suggests.
 
 .. list-table::
    :header-rows: 1
@@ -809,24 +811,66 @@ The derivation is the one for revision A at the new period.
    * - Ports
      - Budget
      - Derivation
-   * - ``evt_*``
+   * - ``evt_valid``, ``evt_data``
+     - 497 ps, hold 0 ps
+     - Derived from the top below, with 2 ps of margin. ``evt_valid``
+       carries 3 fF beside the BUFx4 driver, for the top's slower edge.
+   * - ``evt_ready``
      - 415 ps
      - The top's 385 ps plus 30 ps for its port buffer and wire, as in
-       revision A. The partition keeps 892.9 - 415 - 30 = 447.9 ps.
+       revision A.
    * - ``swp_*``, ``init_done``, ``core_rst_n``
      - 446 ps
      - Half of the 892.9 ps cycle to the top's strip and half to the
        partition.
 
-At the top the lane inputs count from the strip's registers, which see the
-clock about 35 ps after the partitions' registers at SS and about 20 ps
-after them at FF. The lane buffer and its wire take up to 40 ps, and the
-slower edge at the partition's pins costs more inside. In the grade's first
-layout the top's lane inputs came out 74 ps worse for setup and 13 ps worse
-for hold than the partition's own figures (run record Budgets of the
-1.12 GHz grade). The partition's layout therefore closes its lane inputs
-against 485 ps for setup and -20 ps for hold. Sign-off still holds it to
-415 ps and 0 ps, and the top's clock stays as in revision A.
+The lane budget counts, as every port budget does, from the clock arrival
+at the partition's reference register. In the top the lane ports count from
+a register of the strip instead, the top's lane buffer and its wire lie
+between the port and our pin, and the clock reaches our registers over the
+top's whole tree, on which the 5% derates open an early-late spread that
+the partition alone, with a tree a third as long, does not have. Each term
+is measured at the worst of the 416 lane pins of the eight instances, on
+the grade's routed top with the partition's timing view and on the
+partition alone, from the sign-off runs of release 2.0's layouts
+(``make lane-budget-fast``; run record Lane budgets derived from the tops).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Term (ps)
+     - Setup at SS
+     - Hold at FF
+   * - Top's lane port budget
+     - 385.0
+     - 0.0
+   * - Top's reference register and port driver, after ours
+     - 45.3
+     - 23.7
+   * - Lane buffer and wire to our pin
+     - 34.4
+     - 10.7
+   * - Extra early-late spread of the top's clock path
+     - 38.2
+     - -25.3
+   * - Our driver model, taken off
+     - -8.0
+     - -0.6
+   * - Need
+     - 494.9
+     - 8.5
+   * - Budget
+     - 497
+     - 0
+
+The hold need would allow +6 ps after the margin, and we keep 0 ps. With
+this budget the partition's worst lane slack at sign-off is +23.9 ps, and
+the top's on the same paths is +29.9 ps. The partition's layout was made
+with its flow closing the lanes at 485 ps and -20 ps against the driver's
+own edge, which is up to 20 ps easier than the derived budget. It meets the
+derived budget, so it was not laid out again. A new layout must take the
+derived figures into its flow constraints.
 
 SLVT follows one rule at both levels, as in revision A. Flops, the clock
 tree's buffers, spares and tie cells are never SLVT, since synthesis may not

@@ -26,11 +26,12 @@ sdc = ["constraints/flim_partition_fast.func.sdc"]
 name = "shift"
 sdc = ["constraints/flim_partition.shift.sdc"]
 
-# Port budgets, derived from the top's at 0.892857 ns
+# Port budgets, derived from the top's at 0.892857 ns. The lane inputs take
+# the figure derived from the grade's routed top (make lane-budget-fast).
 [[timing.port]]
 name = "evt_*"
 modes = ["func"]
-input_ns = [0.0, 0.415]
+input_ns = [0.0, 0.497]
 output_ns = [0.0, 0.415]
 
 [[timing.port]]
