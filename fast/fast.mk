@@ -123,6 +123,8 @@ bench-fast-ready-case: $(FAST_RTL_DIR)/.patched tests/cases/fast/stream_ready_re
 	  || { echo "bench failed the registered ready, but not on a beat"; exit 1; }
 	@echo "bench caught the stream stage on a registered ready in the backpressure run"
 
+include fast/lockstep.mk
+
 # Spare map and pin order of the grade
 # The grade's own spares, none used, and its pins, which must equal
 # revision A's. Both tables are committed under doc/generated.
@@ -148,13 +150,21 @@ check-fast-generated: layout-fast $(DEF_A_flim_partition) $(DEF_A_flim_top)
 	@echo "grade tables: committed spare maps and pin orders match the layouts"
 
 # With the layouts' targets, the equivalence of both final netlists, the
-# stream stage's bench case and the committed tables
-# One at a time, since each starts the grade's make.
+# stream stage's bench case, the lockstep with revision B and its cases, the
+# bench's cases of pushes during pops, the lane budget derived from the top
+# with its case, and the committed tables
+# One at a time, since each starts the grade's make. The lane budget reads
+# the grade's sign-off runs, so it comes after them.
 checks-fast-all:
 	$(MAKE) --no-print-directory checks-fast
 	$(MAKE) --no-print-directory checks-fast-layout
 	$(MAKE) --no-print-directory equivalence-fast
 	$(MAKE) --no-print-directory bench-fast-ready-case
+	$(MAKE) --no-print-directory lockstep-fast
+	$(MAKE) --no-print-directory lockstep-fast-case
+	$(MAKE) --no-print-directory bench-push-pop-case
+	$(MAKE) --no-print-directory check-lane-budget-fast
+	$(MAKE) --no-print-directory check-lane-budget-case
 	$(MAKE) --no-print-directory check-fast-generated
 
 # Pictures of the grade's routed levels
