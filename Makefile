@@ -153,6 +153,8 @@ SIGNOFF_FLAGS ?=
 # line, because both start the grade's make, and two of those at once would
 # build the same stages side by side.
 signoff: signoff-levels checks-scan equivalence-final checks-revb-all
+	$(MAKE) --no-print-directory lane-budget-a
+	$(MAKE) --no-print-directory lane-budget-revb
 signoff-levels:
 	$(MAKE) --no-print-directory signoff-flim_top
 	$(MAKE) --no-print-directory signoff-flim_top_revb
@@ -221,7 +223,7 @@ all: synth synth-counts $(foreach design,$(DESIGNS),vt-mix-$(design)) bench $(AL
 TEST_STEPS ?= $(foreach design,$(DESIGNS),signoff-function-$(design)) \
   $(or $(CI_FLOW_STEPS),place-flim_partition) check-placed-flim_partition check-placed-case \
   equivalence-partition signoff-early-ci $(or $(CI_FLOW_CHECKS),check-targets-flim_partition) model-test \
-  $(FAST_TEST_STEPS)
+  check-queue-reach check-queue-reach-case $(FAST_TEST_STEPS)
 test:
 	@passed=0; failed=0; failures=; \
 	for step in $(TEST_STEPS); do \

@@ -144,7 +144,8 @@ argument.
      - medium
      - The lane inputs are recovered inside the partition, whose layout
        closes them 70 ps tighter for setup and 20 ps for hold. The strip's
-       clock stays where revision A put it.
+       clock stays where revision A put it. The partition signs off its
+       lane inputs at the budget derived from the routed top (DR-20).
      - Every boundary class at SS and FF in ``make classes-fast`` (run
        record Budgets of the 1.12 GHz grade), flat timing and the insertion
        and skew check in ``make checks-fast``
@@ -157,6 +158,40 @@ argument.
      - The release 2.0 run: one ``make signoff`` from a clean checkout
        that passed A, B and the grade, A's and B's figures equal to
        release 1.1's (run record Release 2.0)
+   * - DR-19
+     - In bank 1 a push of lane 3 at rank 1 during a pop, with 12 entries
+       before the pop, is written nowhere when that term of the queue's slot
+       select is held at 0, and the bench never drives it: its queues reach
+       high occupancy only with every lane at once, in a fixed order.
+     - medium
+     - None needed in the design: the term is reachable and correct. The
+       bench's ``queues`` run now drives, in every bank of every partition,
+       every reachable lane, rank and target slot of a push during a pop
+       (216 a bank) and fails below that count.
+     - ``make check-queue-reach`` (216 reachable combinations covered from
+       reset, 40 proved unreachable, a bank), the cover lines of the
+       ``queues`` run in all three revisions, ``make bench-push-pop-case``,
+       sign-off ``mutants`` of ``flim_partition_fast``
+   * - DR-20
+     - The grade's partition signed off its lane inputs at 415 ps while its
+       top met the same paths about 80 ps worse, so a partition that passed
+       could fail in its top.
+     - medium
+     - The lane budget is derived from the routed top (497 ps, 3 fF on
+       ``evt_valid`` for the top's slower edge) and the partition signs off
+       against it. Revisions A and B keep their released budgets.
+     - ``make check-lane-budget-fast`` and its case at 415 ps, the
+       derivation of all three revisions (run record Lane budgets derived
+       from the tops)
+   * - DR-21
+     - The grade's claim to be revision B cycle for cycle at its ports
+       rested on a simulation outside the project's checks.
+     - low
+     - None needed in the design.
+     - ``make lockstep-fast``: the grade's RTL against B's under every run
+       of the grade's bench, every output at every edge of both clocks,
+       with ``make lockstep-fast-case`` (a registered ready and a late
+       ``frm_busy`` must both fail it)
    * - R2-1
      - Asynchronous reset assertion into the gating of ``evt_ready`` and
        ``axis_tvalid`` is an untimed path.
