@@ -125,6 +125,16 @@ the slice, and its ``evt_ready`` falls only when the skid entry fills too.
 Fixed-priority grants would let one busy lane starve another for as long as
 it kept sending, so a detection's frame could not be bounded.
 
+A lane granted at rank r (r lanes ahead of it in the round-robin order) is
+written at the first free slot plus r, and in a cycle with a pop the first
+free slot is one lower. The crossbar grants rank r only while r + 1 entries
+are free before the pop, so a push during a pop lands in slots r to
+QUEUE_DEPTH - 2 and never in the last slot. At depth 16 that leaves 216 of
+the 256 combinations of lane, rank and slot in each bank. ``make
+check-queue-reach`` decides every one of them on the RTL (a cover trace from
+reset or a proof that it never happens), and the bench's ``queues`` run
+drives all 216 in every bank of every partition.
+
 The worst wait W, counted from the detection's uncontended issue edge n+2,
 comes from all four lanes keeping one bank busy:
 

@@ -232,8 +232,10 @@ The 1.12 GHz grade
 ------------------
 
 The grade's top has revision A's survivor, mutant 7. Its partition, whose
-RTL is revision B's, has a survivor of its own in the draw of its
-configuration: mutant 15, the ``slot_popped`` term of ``flim_bank_queue``
-line 68 held at 0 in bank 1. It was neither caught nor shown equivalent,
-and the grade's bench is locked, so it is listed as a weakness of the bench
-(run record Sign-off of the 1.12 GHz grade).
+RTL is revision B's, had a survivor of its own in release 2.0, in the draw
+of its configuration: mutant 15, the ``slot_popped`` term of
+``flim_bank_queue`` line 68 held at 0 in bank 1, for lane 3 at rank 1 into
+slot 12. The term is reachable, and the bench now drives it: sign-off's
+mutant check of ``flim_partition_fast`` catches it in the ``queues`` run,
+with the same draw, and the partition has no survivor (run record Pushes
+during pops).
