@@ -73,9 +73,10 @@ detections it sends are counted exactly in the run's frame.
    * - Revision B, ``make bench-revb`` and the same runs in the four-state
        simulator
      - 14 and 14 passed, 64 banks at 216
-   * - The grade, its twelve sign-off runs in Verilator, the queues runs in
-       the four-state simulator
-     - 12 and 2 passed, 64 banks at 216
+   * - The grade, its twelve sign-off runs in Verilator and in the
+       four-state simulator (``make bench`` and ``make bench-four-state`` on
+       the grade's copy, at 0.892857 ns)
+     - 12 and 12 passed, 64 banks at 216
    * - Mutant 15 in bank 1, queues run, unchanged bench
      - passes
    * - Mutant 15 in bank 1, queues run, new bench, without the RTL's

@@ -15,10 +15,10 @@ flim_partition,synth_cells,17674
 flim_partition,timed_endpoints,16511
 flim_partition,wire_length_um,120690
 flim_partition_fast,bench_events_per_cycle,32
-flim_partition_fast,bench_low_count_pixels,224
+flim_partition_fast,bench_low_count_pixels,220
 flim_partition_fast,bench_merges,64
 flim_partition_fast,bench_pinned_events_per_cycle,3.9377
-flim_partition_fast,bench_random_valid_pixels,246
+flim_partition_fast,bench_random_valid_pixels,247
 flim_partition_fast,bench_readout_cycles,8192
 flim_partition_fast,cell_area_um2,2909.92
 flim_partition_fast,core_area_um2,6608.49
@@ -28,15 +28,15 @@ flim_partition_fast,exceptions,2
 flim_partition_fast,hold_slack_ns,0.008628
 flim_partition_fast,period_ns,0.892857
 flim_partition_fast,power_mw,33.2138
-flim_partition_fast,setup_slack_ns,0.059529
+flim_partition_fast,setup_slack_ns,0.023881
 flim_partition_fast,synth_cells,17567
 flim_partition_fast,timed_endpoints,16511
 flim_partition_fast,wire_length_um,119762
 flim_partition_revb,bench_events_per_cycle,32
-flim_partition_revb,bench_low_count_pixels,229
+flim_partition_revb,bench_low_count_pixels,225
 flim_partition_revb,bench_merges,64
 flim_partition_revb,bench_pinned_events_per_cycle,3.9377
-flim_partition_revb,bench_random_valid_pixels,240
+flim_partition_revb,bench_random_valid_pixels,253
 flim_partition_revb,bench_readout_cycles,8192
 flim_partition_revb,cell_area_um2,2910.96
 flim_partition_revb,core_area_um2,6608.49
@@ -67,10 +67,10 @@ flim_top,synth_cells,17703
 flim_top,timed_endpoints,28484
 flim_top,wire_length_um,230981
 flim_top_fast,bench_events_per_cycle,32
-flim_top_fast,bench_low_count_pixels,224
+flim_top_fast,bench_low_count_pixels,220
 flim_top_fast,bench_merges,64
 flim_top_fast,bench_pinned_events_per_cycle,3.9377
-flim_top_fast,bench_random_valid_pixels,246
+flim_top_fast,bench_random_valid_pixels,247
 flim_top_fast,bench_readout_cycles,8192
 flim_top_fast,cell_area_um2,3807.68
 flim_top_fast,core_area_um2,102002
@@ -86,10 +86,10 @@ flim_top_fast,synth_cells,18174
 flim_top_fast,timed_endpoints,28829
 flim_top_fast,wire_length_um,235510
 flim_top_revb,bench_events_per_cycle,32
-flim_top_revb,bench_low_count_pixels,229
+flim_top_revb,bench_low_count_pixels,225
 flim_top_revb,bench_merges,64
 flim_top_revb,bench_pinned_events_per_cycle,3.9377
-flim_top_revb,bench_random_valid_pixels,240
+flim_top_revb,bench_random_valid_pixels,253
 flim_top_revb,bench_readout_cycles,8192
 flim_top_revb,cell_area_um2,3748.08
 flim_top_revb,core_area_um2,102002
