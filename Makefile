@@ -149,10 +149,16 @@ signoff-early-ci:
 # makes it the release run.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff-levels
-# signoff-fast runs the grade's own checks after its sign-off, in the same
-# line, because both start the grade's make, and two of those at once would
-# build the same stages side by side.
-signoff: signoff-levels checks-scan equivalence-final checks-revb-all
+# Every step is a make of its own, one after the other. Two makes at once
+# can both find a level out of date and lay it out side by side, and one
+# then overwrites the other's database under a GDS that no longer matches
+# it. signoff-fast runs the grade's own checks after its sign-off for the
+# same reason.
+signoff:
+	$(MAKE) --no-print-directory signoff-levels
+	$(MAKE) --no-print-directory checks-scan
+	$(MAKE) --no-print-directory equivalence-final
+	$(MAKE) --no-print-directory checks-revb-all
 	$(MAKE) --no-print-directory lane-budget-a
 	$(MAKE) --no-print-directory lane-budget-revb
 signoff-levels:
