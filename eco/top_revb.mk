@@ -206,5 +206,9 @@ bench-revb-invalid-case: eco-invalid-rtl $(REVB_BENCH)/without_change_2/obj/Vfli
 signoff-flim_top_revb-partial: $(REVB_DIR)/final/flim_top.def eco-invalid-rtl
 	$(SIGNOFF) run signoff/flim_top_revb.toml --only logic,timing --out $(ECO_DIR)/signoff_top_revb_partial
 
-signoff-flim_top_revb: $(REVB_DIR)/final/flim_top.gds $(REVB_TOP_LIB_SS) eco-invalid-rtl $(SRAM_LIB_SIGNOFF)
+# The configuration's synthesized netlist comes from the patched RTL, which
+# only the checks built before; sign-off reads it for its size, equivalence
+# and gate-level items.
+signoff-flim_top_revb: $(REVB_DIR)/final/flim_top.gds $(REVB_TOP_LIB_SS) $(REVB_DIR)/synth/synth.v eco-invalid-rtl \
+  $(SRAM_LIB_SIGNOFF)
 	$(SIGNOFF) run signoff/flim_top_revb.toml $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff_top_revb
