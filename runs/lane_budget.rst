@@ -58,15 +58,15 @@ Derivation
      - 385 / 0
    * - Top's reference register and port driver, against the partition's
        reference register
-     - +67.6 / +34.1
+     - +48.7 / +21.1
      - +48.5 / +21.0
      - +45.3 / +23.7
    * - Lane buffer and wire to the pin
-     - +40.9 / +15.6
+     - +34.5 / +10.7
      - +34.4 / +10.8
      - +34.4 / +10.7
    * - Extra early-late spread of the top's clock path
-     - +37.4 / -25.4
+     - +38.0 / -25.5
      - +37.9 / -25.6
      - +38.2 / -25.3
    * - Partition's driver model, taken off
@@ -74,11 +74,11 @@ Derivation
      - -1.4 / -0.5
      - -8.0 / -0.6
    * - Need at the worst pin
-     - 529.1 / 23.8
+     - 504.4 / 5.8
      - 504.4 / 5.7
      - 494.9 / 8.5
    * - Derived budget with 2 ps
-     - 532 / 21
+     - 507 / 3
      - 507 / 3
      - 497 / 6
    * - Signed-off budget
@@ -86,7 +86,7 @@ Derivation
      - 415 / 0
      - 497 / 0
    * - Worst lane slack of the top (sign-off's view)
-     - +1.8 / +35.2
+     - +36.1 / +16.5
      - +36.2 / +16.5
      - +29.9 / +32.1
    * - Worst lane slack of the partition at its signed-off budget
@@ -94,12 +94,12 @@ Derivation
      - +114.1 / +18.8
      - +23.9 / +32.5
    * - Worst lane slack of the partition at the derived budget
-     - -3.1 / +39.8
+     - +21.9 / +21.8
      - +22.1 / +21.8
      - +23.9 / +38.5
 
-The worst setup pins are ``u_part6/evt_data[2]`` (A), ``u_part2/evt_valid[0]``
-(B) and ``u_part0/evt_valid[1]`` (grade); the worst hold pins are
+The worst setup pins are ``u_part2/evt_valid[0]`` (A and B) and
+``u_part0/evt_valid[1]`` (grade); the worst hold pins are
 ``evt_data[47]`` and ``evt_data[45]`` of one partition or another. The
 partition's slack at the derived budget is its slack at the signed-off
 budget moved by the difference, which is exact for a change of input delay.
@@ -146,12 +146,16 @@ Both run with the grade's own checks in ``make signoff-fast``.
 Revisions A and B
 -----------------
 
-Their released constraints are unchanged. Revision B's partition would meet
-its derived budget (+22.1 ps at 507 ps). Revision A's would miss it by
-3.1 ps at 532 ps, while A's top passes the same paths at +1.8 ps at sign-off.
-The term that differs is the top's reference: in A's top it is 68 ps after
-the partition's reference register, against 45 to 49 ps in B's and the
-grade's.
+Their released constraints are unchanged, and both partitions would meet
+the budget derived from their tops: 507 ps in each, at which their lane
+slack would be +21.9 ps (A) and +22.1 ps (B), against the tops' +36.1 and
++36.2 ps. A's and B's columns come from the release 2.1 run (``make
+signoff`` runs ``lane-budget-a`` and ``lane-budget-revb`` at its end); the
+grade's from its sign-off runs on the build tree, which the release run
+repeated with the same figures. An earlier derivation of A read a sign-off
+folder left from an older layout of A's top (setup +1.4 ps at SS, before
+its faster lane port buffers), and gave A 532 ps and a miss of 3.1 ps; that
+folder was stale, and the figures above replace it.
 
 Not done
 --------

@@ -29,3 +29,11 @@ signoff-fast,sign-off PASS --record,0.016,0.000,0.011,0,0,,25782,5718589,make si
 ci-5718589,landing tests,,,,,,,,5718589,clean clone .ci/run with empty HOME: 16 passed 0 failed in 1029 s while a sign-off run shared the machine
 release-2.0,sign-off PASS --release,0.016,0.000,0.011,0,0,3807.7,25782,7276906,clean clone with make -j4 signoff SIGNOFF_FLAGS=--release in 4867 s; all six configurations pass (A 29/30, B 30/31, grade 30/31 checks); grade setup SS +59.5 / +15.7 ps hold FF +8.6 / +11.2 ps; own checks pass on every revision; A and B figures and final DEFs equal to release 1.1
 ci-d2318ef,landing tests,,,,,,,,d2318ef,clean clone .ci/run with empty HOME: 16 passed 0 failed in 735 s
+ci-d630911,landing tests,,,,,,,,d630911,clean clone .ci/run with empty HOME: 18 passed 0 failed in 1425 s beside a release run on the same machine; adds the queue reach proof and its case
+lane-budget-fast,sign-off timing group,0.024,0.000,0.009,0,0,2909.9,21980,c291818,grade partition with its lane inputs at the 497 ps derived from its top and 3 fF on evt_valid; signoff --only timing passes; lane setup +23.9 ps against the top's +29.9 ps
+mutants-fast-pushpop,sign-off bench and mutants,,,,,,,,e5588bd,flim_partition_fast with the push-during-pop cover: 30 of 30 and 20 of 20 caught; mutant 15 caught in test=queues then=low_counts
+ci-dcd10d9,landing tests,,,,,,,,dcd10d9,clean clone .ci/run with empty HOME: 18 passed 0 failed in 1001 s; a release run started 8 minutes into it
+release-2.1-attempt-d630911,sign-off FAIL --release,,,,,,,,d630911,flim_partition_revb record: bench_random_valid_pixels 253 against 240 recorded after the new cover; recorded again
+release-2.1-attempt-1a69340,sign-off FAIL --release,,,,,,,,1a69340,flim_top drc lvs record: A's top laid out twice by parallel makes; make signoff made sequential
+release-2.1-attempt-3b45f2c,sign-off FAIL --release,,,,,,,,3b45f2c,flim_top_revb size equiv gatesim: B's top netlist not yet synthesized; made a prerequisite
+release-2.1,sign-off PASS --release,0.016,0.000,0.011,0,0,3807.7,25782,93fa013,clean clone with make -j4 signoff SIGNOFF_FLAGS=--release in 7402 s; all six configurations pass (A 29/30, B 30/31, grade 30/31 checks); grade partition setup +23.9 ps on its lane inputs at the derived 497 ps; mutants 30/30 in every partition; own checks pass on every revision incl. lockstep 12/12 and lane budgets (A and B derived 507 ps, +21.9 / +22.1 ps); final DEFs equal to release 2.0

@@ -22,22 +22,33 @@ tools behind each step.
 
 ## Status
 
-Release 2.0 is commit 7276906. It adds the 1.12 GHz grade
-(`flim_partition_fast`, `flim_top_fast`): revision B's function, laid out
-afresh at 0.892857 ns on revision A's floorplan, with A's outline, ports,
-pins and pin order, so that it drops into A's or B's slot. One
-`make signoff SIGNOFF_FLAGS=--release` from a clean clone of that commit
-rebuilt revisions A, B and the grade from committed files and gave SIGNOFF
-PASS with `--release` on all six configurations (`flim_partition`,
-`flim_top`, `flim_partition_revb`, `flim_top_revb`, `flim_partition_fast`,
-`flim_top_fast`), and the project's own checks passed on every revision, in
-4,867 s (81 minutes) (run record Release 2.0). signoff/pending is empty.
+Release 2.1 is commit 93fa013. One `make signoff SIGNOFF_FLAGS=--release`
+from a clean clone of that commit rebuilt revisions A, B and the 1.12 GHz
+grade from committed files and gave SIGNOFF PASS with `--release` on all six
+configurations (`flim_partition`, `flim_top`, `flim_partition_revb`,
+`flim_top_revb`, `flim_partition_fast`, `flim_top_fast`), and the project's
+own checks passed on every revision, in 7,402 s (123 minutes) (run record Release 2.1).
+signoff/pending is empty. Release 2.1 keeps release 2.0's layouts: every
+final DEF equals release 2.0's. It adds three things:
 
-Release 1.2 (commit e2ef731) added hand-off constraints that load in any SDC
-timer, read each in a fresh timing session (run record Release 1.2).
+* The bench's `queues` run covers every reachable push during a pop, in
+  every bank of every partition (216 combinations of lane, rank and slot a
+  bank, which a formal check decides on the RTL). The grade partition's
+  surviving mutant 15 is caught (run record Pushes during pops).
+* The grade's partition signs off its lane inputs at the budget derived from
+  its routed top, 497 ps with 3 fF on `evt_valid`, and its signed-off lane
+  slack is 6 ps under the top's (run record Lane budgets derived from the
+  tops).
+* The grade's RTL runs in lockstep with revision B's under every run of the
+  grade's bench, every output compared at every clock edge (run record
+  Lockstep of the grade with revision B).
+
+Release 2.0 (commit 7276906) added the grade: revision B's function, laid
+out afresh at 0.892857 ns on revision A's floorplan, with A's outline,
+ports, pins and pin order, so that it drops into A's or B's slot. Release
+1.2 (commit e2ef731) added hand-off constraints that load in any SDC timer.
 Release 1.1 (commit bea8400) signed off revisions A and B, and release 1.0
-(623be95) had the same layouts. The figures of A and B below come from
-release 1.1's run and equal release 2.0's.
+(623be95) had the same layouts.
 
 Closed:
 
@@ -71,18 +82,38 @@ Closed:
   and repeats exactly, under `make model`, outside the landing tests
   (specification, section Protocol models).
 
-* The 1.12 GHz grade: setup at SS +59.5 ps (partition) and +15.7 ps (top)
-  against the +10 ps aim, with the lane inputs recovered inside the
-  partition and the stream's output stage of design review DR-15; the
-  grade is revision B cycle for cycle at its ports (run records Budgets of
-  the 1.12 GHz grade and Sign-off of the 1.12 GHz grade).
+* The 1.12 GHz grade: setup at SS +23.9 ps (partition, on its lane inputs
+  against the budget derived from its top) and +15.7 ps (top) against the
+  +10 ps aim, with the stream's output stage of design review DR-15 (run
+  records Budgets of the 1.12 GHz grade and Sign-off of the 1.12 GHz
+  grade).
+* The grade partition's mutant 15 (a term of the queue's slot select in
+  bank 1, lane 3 at rank 1 into slot 12): the term is reachable (`make
+  check-queue-reach` decides all 256 combinations of lane, rank and slot in
+  every bank), the `queues` run now drives all 216 reachable ones in every
+  bank, and the mutant check catches it (run record Pushes during pops).
+* The grade's lane budget: derived term by term from its routed top and
+  signed off, 497 ps with 3 fF on `evt_valid`; `make
+  check-lane-budget-fast` fails where the partition's constraints are
+  kinder than its top (run record Lane budgets derived from the tops).
+* The grade against revision B: `make lockstep-fast` runs both RTLs under
+  every run of the grade's bench and compares every output at every edge
+  of both clocks (run record Lockstep of the grade with revision B).
 
 Open:
 
-* The grade's partition has a survivor of its own, mutant 15 (a term of
-  the queue's slot select in bank 1 held at 0). It was neither caught nor
-  shown equivalent, and the grade's bench is locked, so it stands as a
-  weakness of the bench (run record Sign-off of the 1.12 GHz grade).
+* Revisions A and B keep their released lane budget of 415 ps. Both
+  partitions would meet the 507 ps derived from their tops (+21.9 and
+  +22.1 ps), but they are not signed off against it.
+* The grade partition's flow constraints still close the lanes at 485 ps
+  and -20 ps against the driver's own edge, up to 20 ps easier than the
+  signed-off 497 ps; the layout meets the latter and was not redone.
+* Only the lane inputs' budget was derived from the tops. `evt_ready` and
+  the strip ports keep budgets that split the cycle by rule (specification,
+  sections Port budgets of the partition and of the grade's partition).
+* The lockstep compares the two runs from a random start state only once
+  their unreset stream FIFO entries have been overwritten by the first
+  frame (after about 600 ns).
 * The top's survivor stands as a survivor; it was shown equivalent by
   reasoning and a lockstep simulation, not by a formal proof.
 * The `[frozen]` tables of revision B list the rerouted nets whose V1 cuts
@@ -98,7 +129,7 @@ Open:
 
 ## Targets and results
 
-Every figure comes from the release run of commit bea8400 (the sign-off
+Every figure comes from the release 2.1 run of commit 93fa013 (the sign-off
 command's whole runs and the project's own checks), unless a row says
 otherwise. Revision B's figures equal A's wherever the table gives one value.
 SS is 0.63 V and 100 C, FF the fast corner, both with 5% OCV, 30 ps setup
@@ -127,7 +158,8 @@ and 8 ps hold uncertainty.
 | Cells (estimate) | 22,000 and 16,000 | 21,865 | 25,331 | sign-off `placement` |
 | Outline | 9,807 and 103,717 um2 | 69.984 x 140.130 um | 631.800 x 164.160 um | sign-off `goals` |
 | Frozen against A (revision B) | no cell added, removed, moved or resized | 0 / 0 / 0 / 0, 24 nets rerouted | 0 / 0 / 0 / 0, 42 nets rerouted | sign-off `frozen`, `goals` |
-| Revision B's directed cases | pass, inside the twelve signed-off runs | 64 merges; 229 pixels under 16 counts, 240 valid | the same runs | sign-off `bench` of the B configurations |
+| Revision B's directed cases | pass, inside the twelve signed-off runs | 64 merges; 225 pixels under 16 counts, 253 valid | the same runs | sign-off `bench` of the B configurations |
+| Pushes during pops | every reachable lane, rank and slot | 216 of 216 in each of the 64 banks, in A and B | the same runs | testbench `queues`, `make check-queue-reach` |
 | Function checks | pass | bench, coverage 100%, mutants 30/30 and 20/20 | bench, coverage 100%, mutants 29/30 and 20/20 | sign-off `bench`, `coverage`, `mutants` |
 | Scan chains | 8 and 16, every chain shifts | 8 chains of 380 or 381 | 16 chains, 201 to 3,048 flops | `make checks-scan` |
 
@@ -140,20 +172,22 @@ The worst paths, by name (the same in both revisions):
 
 ### The 1.12 GHz grade
 
-Every figure comes from the release 2.0 run of commit 7276906.
+Every figure comes from the release 2.1 run of commit 93fa013.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.12 GHz (0.892857 ns), aim +10 ps | +59.5 ps | +15.7 ps | sign-off `slack` |
+| Core clock, setup at SS | 1.12 GHz (0.892857 ns), aim +10 ps | +23.9 ps, on the lane inputs at their derived budget | +15.7 ps | sign-off `slack` |
 | Hold at SS and FF | 0 ps | +28.5 ps (SS), +8.6 ps (FF) | +32.4 ps (SS), +11.2 ps (FF) | sign-off `slack` |
 | Shift mode, setup / hold | 100 MHz | +6.21 ns / +8.6 ps | +6.14 ns / +11.2 ps | sign-off `slack` |
-| Port budgets | as revision A's, in ps | derived 415 / 446 ps | as specified | sign-off `sdc` |
+| Port budgets | as revision A's, in ps | lane inputs 497 ps derived from the top, `evt_ready` 415 ps, south edge 446 ps | as specified | sign-off `sdc`, `make check-lane-budget-fast` |
+| Lane slack, partition against top | the partition's no better than the top's | +23.9 ps | +29.9 ps on the same paths | `make lane-budget-fast` |
 | Static IR drop | 0.6% + 2.4% | 0.19% | 1.04% (at the bumps) | sign-off `ir` |
 | Power, bench workload at TT | n/a | 33.2 mW | 279.8 mW | sign-off `power` |
 | Cells (estimate) | 22,000 and 16,000 | 21,980 | 25,782 | sign-off `placement` |
 | Outline, pins, pin order against revision A | unchanged | 0 changes | 0 changes | sign-off `frozen`, `goals` |
 | Throughput, readout | 32 events per cycle, 8,192 cycles | 32.0, 8,192 | the same runs | sign-off `bench` |
-| Function checks | pass | bench, coverage 100%, mutants 29/30 and 20/20 | bench, coverage 100%, mutants 29/30 and 20/20 | sign-off `bench`, `coverage`, `mutants` |
+| Revision B at the ports | cycle for cycle | n/a | 12 of 12 bench runs, no difference | `make lockstep-fast` |
+| Function checks | pass | bench, coverage 100%, mutants 30/30 and 20/20 | bench, coverage 100%, mutants 29/30 and 20/20 | sign-off `bench`, `coverage`, `mutants` |
 | Core insertion delay, skew | 595 ps, 100 ps | n/a | 525 ps, 6 ps | `make checks-fast` |
 | Flat timing across the hierarchy | 0 ps | n/a | setup +40.3 ps, hold +4.3 ps, lane-input hold +19.6 ps | `make checks-fast` |
 | SLVT share, all levels | 25% | 4.30% | 4.56% over 201,686 cells | `make checks-fast` |
@@ -176,13 +210,16 @@ verdict `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing tests that `.ci/run` calls: design, bench, coverage and mutant checks of both levels, the partition's flow through global placement with its placed checks and equivalence with the RTL, early sign-off of both levels, the floorplan and scan target checks, the reference model's tests, and for the 1.12 GHz grade the partition through placement with its placed checks and equivalence, the early sign-off of both levels and the path-class report's case (about 12 minutes from a clean clone at d2318ef) |
+| `make test` | the landing tests that `.ci/run` calls: design, bench, coverage and mutant checks of both levels, the partition's flow through global placement with its placed checks and equivalence with the RTL, early sign-off of both levels, the floorplan and scan target checks, the reference model's tests, and for the 1.12 GHz grade the partition through placement with its placed checks and equivalence, the early sign-off of both levels and the path-class report's case, and the queue reach proof with its case (18 steps, 1,001 s from a clean clone at dcd10d9 with a release run sharing the machine for most of it) |
 | `make all` | every result from committed files: both levels of both revisions to GDS, the pictures and the hand-off views |
-| `make signoff` | both levels of revisions A and B and of the 1.12 GHz grade through the sign-off command, one at a time, and the project's own checks on every revision (flat timing, clock insertion and skew, SLVT share, scan shift, reset of control outputs, equivalence of the final netlists, revision B's routing, base-layer, proof and bench checks, and the grade's floorplan and scan targets, tables and stream-stage case); `SIGNOFF_FLAGS=--release` makes it the release run |
+| `make signoff` | both levels of revisions A and B and of the 1.12 GHz grade through the sign-off command, one at a time, and the project's own checks on every revision (flat timing, clock insertion and skew, SLVT share, scan shift, reset of control outputs, equivalence of the final netlists, revision B's routing, base-layer, proof and bench checks, and the grade's floorplan and scan targets, tables, stream-stage case, lockstep with revision B, push-during-pop cases and lane budget check, each with its case), then the lane budget derivation of revisions A and B; `SIGNOFF_FLAGS=--release` makes it the release run |
 | `make layout-fast`, `make signoff-fast`, `make checks-fast-all`, `make classes-fast` | the grade's layout to GDS; its sign-off followed by its own checks; its own checks alone; the worst slack of each path class at placement and on the routed levels |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and plain SDC of each mode and corner of each level and revision under `build/handoff`, each folder with a manifest of sizes and SHA-256; then reads every SDC in a fresh timing session (`check-handoff-constraints`) and its must-fail case |
 | `make spare-map`, `make pin-order` | the spare map and pin order tables in doc/generated, from the final databases |
 | `make bench`, `make bench-four-state` | the testbench runs in Verilator and in the four-state simulator |
+| `make check-queue-reach`, `make bench-push-pop-case` | the formal decision of every push during a pop in each bank queue; the bench's cases of mutant 15 and of a short cover |
+| `make lane-budget-a`, `-revb`, `-fast`, `make check-lane-budget-fast` | the lane input budget of each revision's partition derived from its top, from the sign-off runs; the check that the grade's constraints are not kinder |
+| `make lockstep-fast`, `make lockstep-fast-case` | the grade's RTL against revision B's under every run of the grade's bench; its must-fail cases |
 | `make model` | the protocol models (outside CI) |
 
 `build/` may be a link to a folder on a larger disk. Every stage is redone
