@@ -25,7 +25,8 @@ kit_libs = $(foreach vt,$(VT_FLAVORS),$(addprefix $(ASAP7_LIB_DIR)/asap7sc7p5t_,
 LIBS_SS := $(call kit_libs,SS)
 LIBS_TT := $(call kit_libs,TT)
 LIBS_FF := $(call kit_libs,FF)
-SRAM_LIB := $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib
+SRAM_MACRO := fakeregfile_128x64
+SRAM_LIB := $(ASAP7_LIB_DIR)/$(SRAM_MACRO).lib
 
 # Cells kept out of synthesis and repair
 # Flops without a scan twin (DFFHQx4, falling-edge, set/reset) and latches are
@@ -66,6 +67,7 @@ include tools/tools.mk
 -include model/model.mk
 -include $(sort $(wildcard eco/*.mk))
 -include fast/fast.mk
+-include rf64/rf64.mk
 -include dual/dual.mk
 -include flow/handoff.mk
 -include checks/checks.mk
@@ -123,7 +125,7 @@ $(addprefix vt-mix-,$(DESIGNS)): vt-mix-%: $(BUILD)/%/synth/synth.v
 # Sign-off
 SIGNOFF ?= signoff
 
-SRAM_LIB_SIGNOFF := $(BUILD)/kit/fakeregfile_128x64.lib
+SRAM_LIB_SIGNOFF := $(BUILD)/kit/$(SRAM_MACRO).lib
 STAMP_FILES_sram_lib = scripts/strip_macro_power.py $(SRAM_LIB)
 $(SRAM_LIB_SIGNOFF): $(STAMPS)/sram_lib.sha
 	@mkdir -p $(@D)

@@ -6,7 +6,7 @@ PYTHON ?= python3
 
 KIT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef \
   asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
-  asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
+  asap7sc7p5t_28_SL_1x_220121a.lef $(SRAM_MACRO).lef)
 
 PARTITION_VIEWS := $(BUILD)/flim_partition/views
 PARTITION_LEF := $(PARTITION_VIEWS)/flim_partition.lef
@@ -22,6 +22,10 @@ FLOW_LIBS_flim_top := $(LIBS_SS) $(SRAM_LIB) $(PARTITION_LIB_SS)
 TOP_ROUTING_LAYER_flim_partition := M6
 TOP_ROUTING_LAYER_flim_top := M7
 PLACE_DENSITY_flim_partition := 0.60
+# SRAM columns of the partition, each as edge:orientation:SRAMs from the
+# south, and the plan's outline (width and height, um) that the area scales
+PARTITION_SHAPE := 72.0 146.0
+SRAM_COLUMNS := west:MY:3,2,1,0 east:R0:7,6,5,4
 PLACE_DENSITY_flim_top := 0.60
 SCAN_FIRST_CHAIN_flim_partition := 0
 SCAN_FIRST_CHAIN_flim_top := 8
@@ -43,7 +47,8 @@ flow_env = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow DESIGN=
   TOP_ROUTING_LAYER=$(TOP_ROUTING_LAYER_$(1)) PLACE_DENSITY=$(PLACE_DENSITY_$(1)) \
   SCAN_FIRST_CHAIN=$(SCAN_FIRST_CHAIN_$(1)) SCAN_CHAINS=$(SCAN_CHAINS) \
   SCAN_FIRST_STAGE='$(SCAN_FIRST_STAGE)' SPARE_REACH=$(SPARE_REACH) SPARE_SHARE=$(SPARE_SHARE) SPARE_VT=$(SPARE_VT) \
-  SPARE_CLOCK=core_clk PARTITION_LEF=$(PARTITION_LEF) PARTITION_ROWS=$(PARTITION_ROWS) STREAM_EDGE=$(STREAM_EDGE)
+  SPARE_CLOCK=core_clk PARTITION_LEF=$(PARTITION_LEF) PARTITION_ROWS=$(PARTITION_ROWS) STREAM_EDGE=$(STREAM_EDGE) \
+  SRAM_MACRO=$(SRAM_MACRO) SRAM_COLUMNS='$(SRAM_COLUMNS)' PARTITION_SHAPE='$(PARTITION_SHAPE)'
 
 # $(1) level, $(2) script
 define run_stage
@@ -72,6 +77,7 @@ STAMP_FILES_$(1).stitch = $(BUILD)/$(1)/place/2_scan.odb $(FLOW_COMMON) flow/sti
 STAMP_FILES_$(1).place = $(BUILD)/$(1)/place/3_stitch.odb $(FLOW_COMMON) flow/place.tcl flow/report.tcl
 $(foreach stage,floorplan scan stitch place,
 STAMP_SETTINGS_$(1).$(stage) = $$(call stage_settings,$(1)))
+STAMP_SETTINGS_$(1).floorplan = $$(call stage_settings,$(1)) $$(SRAM_COLUMNS) $$(PARTITION_SHAPE)
 
 $(STAMPS)/$(1).floorplan.sha: $(BUILD)/$(1)/synth/synth.v
 $(STAMPS)/$(1).scan.sha: $(BUILD)/$(1)/place/1_floorplan.odb

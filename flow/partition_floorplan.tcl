@@ -42,13 +42,21 @@ puts [format "area: cells %.1f scan %.1f spares %.1f macros %.1f core %.1f um2" 
     $cell_area $scan_area $spare_area $macro_area $core_area]
 
 # Outline
-# The plan's 72 x 146 um shape is kept and scaled to the area, so the eight
-# partitions still make a top of about four to one.
+# The plan's shape is kept and scaled to the area, so the eight partitions
+# still make a top of about four to one. The SRAM columns set the least
+# height, their longest column with a little room.
 set sram [lindex [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams] 0]
 set sram_width [expr {[[$sram getMaster] getWidth] / double($dbu)}]
 set sram_height [expr {[[$sram getMaster] getHeight] / double($dbu)}]
-set core_height [expr {sqrt($core_area * 146.0 / 72.0)}]
-set core_height [expr {max($core_height, 4 * $sram_height + 3.0)}]
+set columns {}
+foreach column $::env(SRAM_COLUMNS) {
+    lassign [split $column :] edge orientation slots
+    lappend columns [list $edge $orientation [split $slots ,]]
+}
+set slot_count [tcl::mathfunc::max {*}[lmap column $columns {llength [lindex $column 2]}]]
+lassign $::env(PARTITION_SHAPE) shape_width shape_height
+set core_height [expr {sqrt($core_area * $shape_height / $shape_width)}]
+set core_height [expr {max($core_height, $slot_count * $sram_height + 3.0)}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 
@@ -67,15 +75,18 @@ source $platform/openRoad/make_tracks.tcl
 puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 
 # SRAM columns
-# Bank b's SRAM sits in the west column for b < 4 and in the east column for
-# b >= 4, bank 0 and bank 4 at the north. Both columns touch the core edge
-# (within three sites) so that no short rows are left between them and the edge,
-# and the west column is mirrored so that every pin edge faces the centre.
+# Each column lists its SRAMs from the south, by bank and, where a bank has
+# two, by half. The outer columns touch the core edges (within three sites)
+# so that no short rows are left between them and the edge, and the inner
+# ones stand back to back a site apart on the centre line, since their
+# blockages on M1 to M3 fill their whole outlines. A mirrored column has its pin
+# edge on the east. The slots are spread evenly over the core's height, and
+# a short column takes the southern ones.
 set core_left $margin
 set core_right [expr {$margin + $core_width}]
 set core_bottom $margin
 set core_top [expr {$margin + $core_height}]
-set gap [expr {($core_height - 4 * $sram_height) / 3.0}]
+set gap [expr {($core_height - $slot_count * $sram_height) / ($slot_count - 1.0)}]
 
 # SRAM pins and tracks
 # The pins are 24 nm squares on M4. The router reaches them cleanly only
@@ -83,8 +94,9 @@ set gap [expr {($core_height - 4 * $sram_height) / 3.0}]
 # common period of the M4 via grid (36 nm) and the M5 tracks (48 nm). We
 # found that window by routing the east column at each of the eight site
 # offsets, and the west column's pins fall in it as well. Each column steps
-# in from its core edge by whole sites until its pins do, and both move up
-# by the few nm that put the pin centres on M4 tracks.
+# in from its core edge, or out from the centre line, by whole sites until
+# its pins do, and every SRAM moves up by the few nm that put the pin
+# centres on M4 tracks.
 set first_pin [lindex [[[$sram getMaster] findMTerm {rdata_out[0]}] getMPins] 0]
 set pin_box [lindex [$first_pin getGeometry] 0]
 set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
@@ -101,8 +113,25 @@ proc column_x {edge_x direction mirrored} {
     }
     error "no site offset puts the SRAM pins where the router reaches them"
 }
-set west_x [column_x $core_left 1 1]
-set east_x [column_x [expr {$core_left + floor(($core_width - $sram_width) / $site_width) * $site_width}] -1 0]
+set centre [expr {$core_left + round($core_width / 2.0 / $site_width) * $site_width}]
+set slot_of [dict create]
+foreach column $columns {
+    lassign $column edge orientation slots
+    set mirrored [expr {$orientation eq "MY"}]
+    switch $edge {
+        west { set x [column_x $core_left 1 $mirrored] }
+        east { set x [column_x [expr {$core_left + floor(($core_width - $sram_width) / $site_width) * $site_width}] -1 $mirrored] }
+        centre-west { set x [column_x [expr {$centre - (ceil($sram_width / $site_width) + 1) * $site_width}] -1 $mirrored] }
+        centre-east { set x [column_x $centre 1 $mirrored] }
+        default { error "unknown SRAM column edge $edge" }
+    }
+    set ${edge}_x $x
+    set slot 0
+    foreach name $slots {
+        dict set slot_of $name [list $edge $x $orientation $slot]
+        incr slot
+    }
+}
 proc track_lift {y} {
     set centre [expr {round($y * $::dbu) + ([$::pin_box yMin] + [$::pin_box yMax]) / 2}]
     set lift [expr {([lindex $::m4_y 0] - $centre) % $::m4_pitch}]
@@ -112,20 +141,27 @@ foreach inst $srams {
     if {![regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank]} {
         error "cannot tell the bank of [$inst getName]"
     }
-    set slot [expr {$bank % 4}]
-    set y [expr {$core_top - $sram_height - $slot * ($sram_height + $gap)}]
-    set y [expr {$core_bottom + floor(($y - $core_bottom) / $row_height + 0.001) * $row_height}]
-    if {$bank < 4} {
-        place_macro -macro_name [$inst getName] -location [list $west_x [track_lift $y]] -orientation MY -exact
-    } else {
-        place_macro -macro_name [$inst getName] -location [list $east_x [track_lift $y]] -orientation R0 -exact
+    set name $bank
+    if {[regexp {g_half\\?\[(\d+)\\?\]} [$inst getName] -> half]} {
+        set name $bank.$half
     }
+    if {![dict exists $slot_of $name]} {
+        error "no SRAM column holds [$inst getName]"
+    }
+    lassign [dict get $slot_of $name] edge x orientation slot
+    set y [expr {$core_bottom + $slot * ($sram_height + $gap)}]
+    set y [expr {$core_bottom + floor(($y - $core_bottom) / $row_height + 0.001) * $row_height}]
+    place_macro -macro_name [$inst getName] -location [list $x [track_lift $y]] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
+}
+if {[dict size $slot_of] != [llength $srams]} {
+    error "the SRAM columns hold [dict size $slot_of] slots for [llength $srams] SRAMs"
 }
 
 # Keep-outs
 # Cells stay 1.5 um clear of each pin edge, where the read and write buses
-# land, and 0.54 um clear of the other edges.
+# land, and 0.54 um clear of the other edges. An outer column keeps its
+# cells out up to the core edge.
 set pin_clearance 1.5
 set edge_clearance 0.54
 foreach inst $srams {
@@ -134,12 +170,14 @@ foreach inst $srams {
     set y1 [expr {[$box yMin] / double($dbu)}]
     set x2 [expr {[$box xMax] / double($dbu)}]
     set y2 [expr {[$box yMax] / double($dbu)}]
+    set at_west [expr {$x1 - $core_left < 3.5 * $site_width}]
+    set at_east [expr {$core_right - $x2 < 3.5 * $site_width}]
     if {[$inst getOrient] eq "MY"} {
-        set x1 $core_left
+        set x1 [expr {$at_west ? $core_left : $x1 - $edge_clearance}]
         set x2 [expr {$x2 + $pin_clearance}]
     } else {
         set x1 [expr {$x1 - $pin_clearance}]
-        set x2 $core_right
+        set x2 [expr {$at_east ? $core_right : $x2 + $edge_clearance}]
     }
     set y1 [expr {max($y1 - $edge_clearance, $core_bottom)}]
     set y2 [expr {min($y2 + $edge_clearance, $core_top)}]

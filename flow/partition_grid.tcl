@@ -17,7 +17,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-define_pdn_grid -name sram -macro -cells fakeregfile_128x64 -voltage_domains CORE \
+define_pdn_grid -name sram -macro -cells $::env(SRAM_MACRO) -voltage_domains CORE \
     -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.168 -pitch 1.44 -offset 0.48
 add_pdn_connect -grid sram -layers {M4 M5}
