@@ -44,8 +44,8 @@ read_sdc $::env(FLAT_SDC)
 
 # The register file has a typical view only, so its arcs get 10% either way,
 # as in the partition's own constraints.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
 if {[info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne ""} {
     read_sdc $::env(FLAT_EXTRA_SDC)
@@ -89,10 +89,17 @@ set report [open $out/annotation.rpt]
 foreach line [split [read $report] "\n"] {
     set name [string trim $line]
     if {$name eq "" || [string match Found* $name]} continue
-    set pin [get_pins $name]
-    if {$pin eq ""} { fail "unknown driver $name in the annotation report" }
-    set net [$pin net]
-    if {$net ne "NULL" && [llength [get_pins -of_objects $net]] > 1} { incr unannotated }
+    # A top port drives the net of its name, without being one of its pins.
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+        set net [$pin net]
+        if {$net ne "NULL" && [llength [get_pins -of_objects $net]] > 1} { incr unannotated }
+    } elseif {[get_ports -quiet $name] ne ""} {
+        set net [get_nets -quiet $name]
+        if {$net ne "" && [llength [get_pins -of_objects $net]] > 0} { incr unannotated }
+    } else {
+        fail "unknown driver $name in the annotation report"
+    }
 }
 close $report
 puts $summary "unannotated_drivers\t$unannotated"

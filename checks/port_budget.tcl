@@ -59,8 +59,8 @@ if {[catch {
     # The register file has a typical view only, as in the partition's own
     # constraints
     if {$view eq "partition"} {
-        set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
-        set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+        set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
+        set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
     }
     set_propagated_clock [all_clocks]
     worst_slack -max

@@ -233,7 +233,8 @@ path-classes-%:
 	  case $$corner in SS) check=setup; libs='$(LIBS_SS)';; FF) check=hold; libs='$(LIBS_FF)';; esac; \
 	  $(call flow_env,$(LEVEL)) FLOW_LIBS="$$libs $(SRAM_LIB) $(CLASS_VIEWS_$(LEVEL))" SDC=$(CLASS_SDC_$(LEVEL)) \
 	    STAGE_DB=$(call CLASS_DB_$(STAGE),$(LEVEL)) STAGE_SPEF=$(call CLASS_SPEF_$(STAGE),$(LEVEL)) \
-	    STAGE_OUT=$$out STAGE_CHECK=$$check CORNER=$$corner $(PNR) -exit flow/path_classes.tcl > $$out/$$check.log 2>&1 \
+	    STAGE_OUT=$$out STAGE_CHECK=$$check CORNER=$$corner CLASS_FROM='$(CLASS_FROM_$(LEVEL))' \
+	    CLASS_TO='$(CLASS_TO_$(LEVEL))' $(PNR) -exit flow/path_classes.tcl > $$out/$$check.log 2>&1 \
 	    || { tail -20 $$out/$$check.log; exit 1; }; \
 	  grep -qx finished $$out/$$check.log || { tail -20 $$out/$$check.log; echo "path classes: $$check stopped early"; exit 1; }; \
 	done; \

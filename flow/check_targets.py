@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import re
 import sys
 import tomllib
@@ -20,16 +21,45 @@ SPARE_SHARE = 0.03
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 SIDE_PIN_PITCH = 0.192
 SIDE_PIN_MARGIN = 2.0
+PARTITION_PIN_LAYER = "M5"
+ASPECT_TOLERANCE = 0.05
+EDGES = ("north", "west", "east", "south")
 
-# Top plans
-# Partition rows, the edge of the stream and control pins, and the edges
-# whose pins must lie beside the strip. Everything else is read off the DEF.
+# SRAM columns
+# An outer column stands within three sites of its core edge and an inner one
+# within five of the centre line, which it may cross by a site because the
+# floorplan rounds the centre to the site grid. A pin edge must face at least
+# LOGIC_WIDTH um of open core before the next column or the core edge.
+COLUMN_EDGES = ("west", "centre-west", "centre-east", "east")
+OUTER_REACH = 3 * SITE
+CENTRE_REACH = 5 * SITE
+LOGIC_WIDTH = 10.0
+COLUMN_ORIENTS = {"R0": "N", "MY": "FN"}
+
+# Level plans
+# A partition plan gives its SRAM columns or leaves them to the flow's
+# settings. A top plan gives the partition rows, the edge of the stream and
+# control pins, the edges whose pins must lie beside the strip and, where
+# set, the bounds of the die's width over its height. Everything else is
+# read off the DEF.
+PARTITION_PLANS = {
+    "flim_partition": {"columns": "west:MY:3,2,1,0 east:R0:7,6,5,4", "checks": ()},
+    "flim_partition_rf64": {"columns": None, "checks": ("die_aspect", "pin_capacity", "row_parity")},
+}
 TOP_PLANS = {
     "flim_top": {"rows": 1, "stream_edge": "south", "beside_strip": (), "bands": False, "checks": ()},
     "flim_top_dual": {"rows": 2, "stream_edge": "east", "beside_strip": ("west", "east"), "bands": True,
                       "checks": ("die_size", "lane_pins", "pin_capacity", "row_parity", "row_alignment")},
+    # Eight partitions of 83 x 155.5 um with seven channels of 10 um, above
+    # a strip of 24 um, make 739 x 180 um, 4.1 to 1. A partition within its
+    # own 5% of aspect and channels of up to 12 um keep the top within 3.9
+    # to 4.4, so the bounds leave room for that and fail a second partition
+    # row or a strip some 30 um taller.
+    "flim_top_rf64": {"rows": 1, "stream_edge": "south", "beside_strip": ("west",), "bands": False,
+                      "aspect": (3.5, 4.5),
+                      "checks": ("die_aspect", "lane_pins", "pin_capacity", "row_parity", "row_alignment")},
 }
-CHECKS = ["utilization", "die_size", "keepouts", "pin_sides", "lane_pins", "pin_capacity",
+CHECKS = ["utilization", "die_size", "die_aspect", "keepouts", "pin_sides", "lane_pins", "pin_capacity",
           "macro_orientation", "row_parity", "row_alignment", "scan_chains", "routing_layers", "spares"]
 COMMON_CHECKS = ["utilization", "keepouts", "pin_sides", "macro_orientation", "scan_chains",
                  "routing_layers", "spares"]
@@ -175,13 +205,19 @@ def read_def(path):
 
 
 def apply_case(design, case):
-    edit = case["edit"]
-    component = design["components"].get(edit["component"])
-    if component is None or component["place"] is None:
-        raise DefError(f"case names no placed component {edit['component']}")
-    x, y, _ = component["place"]
-    component["place"] = (x + edit.get("dx", 0.0), y + edit.get("dy", 0.0),
-                          edit.get("orient", component["place"][2]))
+    """Move or turn components, or move die edges ("die": offsets of x1 y1 x2 y2)."""
+    for edit in case.get("edits", [case.get("edit")]):
+        if edit is None:
+            raise DefError("case has no edit")
+        if "die" in edit:
+            design["die"] = [value + offset for value, offset in zip(design["die"], edit["die"])]
+            continue
+        component = design["components"].get(edit["component"])
+        if component is None or component["place"] is None:
+            raise DefError(f"case names no placed component {edit['component']}")
+        x, y, _ = component["place"]
+        component["place"] = (x + edit.get("dx", 0.0), y + edit.get("dy", 0.0),
+                              edit.get("orient", component["place"][2]))
 
 
 class Checker:
@@ -192,6 +228,7 @@ class Checker:
         self.classes = lef["classes"]
         self.args = args
         self.plan = TOP_PLANS.get(args.design)
+        self.partition_plan = PARTITION_PLANS.get(args.design)
         self.lane_map = None
         self.results = []
         self.die = design["die"]
@@ -278,7 +315,7 @@ class Checker:
 
     # Utilization
     def utilization(self):
-        if self.args.design != "flim_partition":
+        if self.partition_plan is None:
             return
         area = 0.0
         for name, component in self.design["components"].items():
@@ -317,14 +354,18 @@ class Checker:
         llx, lly, urx, ury = self.core
         regions = []
         missing = []
-        if self.args.design == "flim_partition":
+        if self.partition_plan:
+            # The back edge of an outer column meets the core edge, where
+            # the clearance ends.
             for name in self.macros():
                 x1, y1, x2, y2 = self.box(name)
                 orient = self.design["components"][name]["place"][2]
                 if orient == "FN":
+                    x1 = max(x1 - EDGE_CLEARANCE, llx)
                     x2 += PIN_CLEARANCE
                 else:
                     x1 -= PIN_CLEARANCE
+                    x2 = min(x2 + EDGE_CLEARANCE, urx)
                 region = (x1, max(y1 - EDGE_CLEARANCE, lly), x2, min(y2 + EDGE_CLEARANCE, ury))
                 regions.append(region)
                 if not self.covered(region):
@@ -412,7 +453,7 @@ class Checker:
         return edges
 
     def pin_sides(self):
-        wrong, unplaced, outside = [], [], []
+        wrong, unplaced, outside, off_layer = [], [], [], []
         groups = {}
         strip = self.strip() if self.plan and self.plan["beside_strip"] else None
         for name, pin in self.design["pins"].items():
@@ -422,6 +463,8 @@ class Checker:
                 unplaced.append(name)
                 continue
             side = self.edge_of(pin["place"])
+            if self.partition_plan and pin["layers"] != [PARTITION_PIN_LAYER]:
+                off_layer.append(name)
             if name.startswith("evt_"):
                 want = "north"
                 if self.plan is not None:
@@ -444,14 +487,16 @@ class Checker:
             for edge in ("west", self.plan["stream_edge"]):
                 if edge not in groups:
                     wrong.append(f"no pin for the {edge} edge")
-        if self.args.design == "flim_top":
+        # With the stream on the south edge, the clock and reset enter at
+        # its east end.
+        if self.plan and self.plan["stream_edge"] == "south":
             width = self.die[2] - self.die[0]
             for name in ("core_clk", "core_rst_n"):
                 place = self.design["pins"].get(name, {}).get("place")
                 if place is None or place[0] < self.die[0] + 0.9 * width:
                     wrong.append(f"{name} not at the east end")
         order = self.lane_order()
-        ok = not wrong and not unplaced and not outside and order is None
+        ok = not wrong and not unplaced and not outside and not off_layer and order is None
         detail = f"{len(self.design['pins'])} pins"
         if strip:
             detail += f", strip {strip[0]:.3f} to {strip[1]:.3f} um"
@@ -461,6 +506,8 @@ class Checker:
             detail += f", unplaced: {', '.join(unplaced[:4])}"
         if outside:
             detail += f", {len(outside)} beyond the strip (first {outside[0]})"
+        if off_layer:
+            detail += f", {len(off_layer)} off {PARTITION_PIN_LAYER} (first {off_layer[0]})"
         if order:
             detail += f", {order}"
         self.report("pin_sides", ok, detail)
@@ -495,25 +542,99 @@ class Checker:
         units = (value - origin) / step
         return abs(units - round(units)) < 1e-6
 
+    def sram_slots(self):
+        """Each SRAM's column, orientation and slot from the south, by bank or bank.half."""
+        plan = self.partition_plan["columns"] or self.args.sram_columns
+        if not plan:
+            raise DefError(f"no SRAM columns for {self.args.design}: give --sram-columns or set SRAM_COLUMNS")
+        slots = {}
+        for column in plan.split():
+            fields = column.split(":")
+            if len(fields) != 3 or fields[0] not in COLUMN_EDGES or fields[1] not in COLUMN_ORIENTS:
+                raise DefError(f"cannot read the SRAM column {column}")
+            for slot, bank in enumerate(fields[2].split(",")):
+                if bank in slots:
+                    raise DefError(f"SRAM {bank} in two slots")
+                slots[bank] = (fields[0], COLUMN_ORIENTS[fields[1]], slot)
+        return slots
+
+    def sram_label(self, name):
+        bank = re.search(r"g_bank\[(\d+)\]", name)
+        half = re.search(r"g_half\[(\d+)\]", name)
+        if not bank:
+            return None
+        return f"{bank.group(1)}.{half.group(1)}" if half else bank.group(1)
+
+    def pin_face(self, name):
+        """The edge of a placed macro that its signal pins lie along."""
+        component = self.design["components"][name]
+        orient = component["place"][2]
+        width, _ = self.sizes[component["master"]]
+        faces = set()
+        # Supply stripes run across the macro and tell no side.
+        for x1, _, x2, _ in self.lef["pins"].get(component["master"], {}).values():
+            if x2 - x1 < width / 2:
+                faces.add("west" if x1 + x2 < width else "east")
+        if len(faces) != 1 or orient not in ("N", "S", "FN", "FS"):
+            raise DefError(f"cannot tell the pin edge of {name} ({sorted(faces)}, {orient})")
+        face = faces.pop()
+        if orient in ("S", "FN"):
+            face = "east" if face == "west" else "west"
+        return face
+
+    def logic_reach(self, name):
+        """Open core in front of a macro's pin edge, up to the next macro or the core edge."""
+        x1, _, x2, _ = self.box(name)
+        others = [self.box(other) for other in self.macros() if other != name]
+        if self.pin_face(name) == "east":
+            return min([box[0] for box in others if box[0] >= x2 - 1e-6] + [self.core[2]]) - x2
+        return x1 - max([box[2] for box in others if box[2] <= x1 + 1e-6] + [self.core[0]])
+
     def macro_orientation(self):
         llx, lly, urx, ury = self.core
         faults = []
         macros = self.macros()
-        if self.args.design == "flim_partition":
-            if len(macros) != 8:
+        if self.partition_plan:
+            slots = self.sram_slots()
+            count = max(slot for _, _, slot in slots.values()) + 1
+            # The floorplan insets the core from the die by the same margin
+            # on every side, which the first row shows. The box around rows
+            # and macros would move with a misplaced outer column.
+            margin = min(y for y, _ in self.design["row_orients"]) - self.die[1]
+            west_edge, east_edge = self.die[0] + margin, self.die[2] - margin
+            centre = (self.die[0] + self.die[2]) / 2
+            if len(macros) != len(slots):
                 faults.append(f"{len(macros)} SRAMs")
             for name in macros:
-                match = re.search(r"g_bank\[(\d+)\]", name)
-                if not match:
+                bank = self.sram_label(name)
+                if bank is None:
                     faults.append(f"{name} has no bank")
                     continue
-                bank = int(match.group(1))
+                if bank not in slots:
+                    faults.append(f"bank {bank} in no SRAM column")
+                    continue
+                edge, want, slot = slots[bank]
                 x1, y1, x2, y2 = self.box(name)
                 orient = self.design["components"][name]["place"][2]
-                if bank < 4 and (orient != "FN" or x1 - llx > 3 * SITE + 1e-6):
-                    faults.append(f"bank {bank} {orient} at x {x1:.3f}, not mirrored at the west edge")
-                if bank >= 4 and (orient != "N" or urx - x2 > 3 * SITE + 1e-6):
-                    faults.append(f"bank {bank} {orient} at x {x1:.3f}, not unmirrored at the east edge")
+                off = {"west": not -1e-6 <= x1 - west_edge <= OUTER_REACH + 1e-6,
+                       "east": not -1e-6 <= east_edge - x2 <= OUTER_REACH + 1e-6,
+                       "centre-west": not -SITE - 1e-6 <= centre - x2 <= CENTRE_REACH + 1e-6,
+                       "centre-east": not -SITE - 1e-6 <= x1 - centre <= CENTRE_REACH + 1e-6}[edge]
+                if orient != want or off:
+                    where = f"at the {edge} edge" if edge in ("west", "east") else f"in the {edge} column"
+                    faults.append(f"bank {bank} {orient} at x {x1:.3f}, "
+                                  f"not {'mirrored' if want == 'FN' else 'unmirrored'} {where}")
+                else:
+                    reach = self.logic_reach(name)
+                    if reach < LOGIC_WIDTH:
+                        faults.append(f"bank {bank} pins face {reach:.3f} um of core")
+
+                # Slots spread evenly from the core's bottom to its top, each
+                # rounded down to a row.
+                step = (ury - lly - (y2 - y1)) / (count - 1) if count > 1 else 0.0
+                shift = y1 - (lly + slot * step)
+                if not -ROW - 1e-6 < shift <= M4_PITCH + 1e-6:
+                    faults.append(f"bank {bank} at y {y1:.3f}, not in slot {slot} of the {edge} column")
                 # The SRAMs sit up to one M4 pitch above a row, which puts
                 # their pins on M4 tracks.
                 lifted = (y1 - lly) % ROW < M4_PITCH + 1e-6
@@ -573,7 +694,7 @@ class Checker:
                 if pin == "A" and re.match(r"(BUF|INV|CKINV|HB)", master):
                     loads += scan_loads(drives.get(inst, []), depth + 1)
             return loads
-        first_chain = 0 if self.args.design == "flim_partition" else 8
+        first_chain = 0 if self.partition_plan else 8
         lengths, faults, seen = {}, [], set()
         for chain in range(first_chain, first_chain + 8):
             terms = self.design["nets"].get(f"scan_in[{chain}]")
@@ -718,6 +839,28 @@ class Checker:
         self.report("die_size", not faults, "; ".join(faults) if faults else
                     f"{size['die_width_um']:.3f} x {size['die_height_um']:.3f} um within the limits' goals")
 
+    # Aspect
+    # A partition keeps the shape of the plan's outline, which the floorplan
+    # scales to the cell area. Rounding to rows and sites moves its aspect by
+    # well under 1%, so 5% catches another shape or a height set by the SRAM
+    # columns instead.
+    def die_aspect(self):
+        width, height = self.die[2] - self.die[0], self.die[3] - self.die[1]
+        if self.plan:
+            low, high = self.plan["aspect"]
+            target = "the plan's bounds"
+        else:
+            if not self.args.shape:
+                raise DefError(f"no outline shape for {self.args.design}: give --shape or set PARTITION_SHAPE")
+            shape_width, shape_height = self.args.shape
+            low = shape_width / shape_height * (1 - ASPECT_TOLERANCE)
+            high = shape_width / shape_height * (1 + ASPECT_TOLERANCE)
+            target = f"{shape_width:g} x {shape_height:g} um +-{100 * ASPECT_TOLERANCE:g}%"
+        aspect = width / height
+        self.report("die_aspect", low <= aspect <= high,
+                    f"{width:.3f} x {height:.3f} um, width over height {aspect:.3f}, "
+                    f"{low:.3f} to {high:.3f} for {target}")
+
     # Row parity
     # The top's N rows are its even rows counted from the die origin, and the
     # partition's first row is an N row, so a partition in N starts on an
@@ -731,8 +874,24 @@ class Checker:
         faults = []
         odd_rows = [y for y, orient in self.design["row_orients"]
                     if self.row_index(y) is None or parity.get(orient) != self.row_index(y) % 2]
+        level = "top rows" if self.plan else "rows"
         if odd_rows:
-            faults.append(f"{len(odd_rows)} top rows off the N-even pattern (first at y {odd_rows[0]:.3f})")
+            faults.append(f"{len(odd_rows)} {level} off the N-even pattern (first at y {odd_rows[0]:.3f})")
+
+        # Partition rows
+        # Rows run unbroken from the first, which must be an N row for the
+        # top's parity to hold.
+        if self.partition_plan:
+            indices = sorted({self.row_index(y) for y, _ in self.design["row_orients"]} - {None})
+            if indices and indices != list(range(indices[0], indices[-1] + 1)):
+                faults.append(f"{indices[-1] - indices[0] + 1 - len(indices)} rows missing "
+                              f"between rows {indices[0]} and {indices[-1]}")
+            first = min(self.design["row_orients"])
+            if first[1] != "N":
+                faults.append(f"first row {first[1]} at y {first[0]:.3f}")
+            self.report("row_parity", not faults, "; ".join(faults[:4]) if faults else
+                        f"{len(indices)} rows N even, FS odd, rows {indices[0]} to {indices[-1]}")
+            return
         starts = []
         for row in self.partition_rows():
             for box, name in row["members"]:
@@ -776,10 +935,19 @@ class Checker:
             gaps.append(gap)
             if gap < -1e-6 or gap > 4 * ROW + 1e-6:
                 faults.append(f"{row['faces']} row {gap:.3f} um from its port band")
-        self.report("row_alignment", not faults, "; ".join(faults[:4]) if faults else
-                    f"{len(rows)} rows of {len(reference)} in the same columns, channels "
-                    f"{', '.join(f'{value:.3f}' for value in sorted(channels))} um, "
-                    f"rows {max(gaps):.3f} um from their port bands")
+        # The channels are lined up, all of them within a site of each other.
+        if channels and max(channels) - min(channels) > SITE + 1e-6:
+            faults.append(f"channels from {min(channels):.3f} to {max(channels):.3f} um")
+        widths = ", ".join(f"{value:.3f}" for value in sorted(channels))
+        if faults:
+            detail = "; ".join(faults[:4])
+        elif len(rows) == 1:
+            detail = (f"1 row of {len(reference)}, channels {widths} um, "
+                      f"row {gaps[0]:.3f} um from its port band")
+        else:
+            detail = (f"{len(rows)} rows of {len(reference)} in the same columns, channels {widths} um, "
+                      f"rows {max(gaps):.3f} um from their port bands")
+        self.report("row_alignment", not faults, detail)
 
     # Pin capacity
     def pin_shape(self, pin):
@@ -792,10 +960,15 @@ class Checker:
         return (x + min(c[0] for c in corners), y + min(c[1] for c in corners),
                 x + max(c[0] for c in corners), y + max(c[1] for c in corners))
 
+    def pin_edges(self):
+        """The edges that the plan gives pins."""
+        if self.plan is None:
+            return {"north", "south"}
+        return {row["faces"] for row in self.partition_rows()} | {"west", self.plan["stream_edge"]}
+
     def pin_capacity(self):
-        low, high = self.strip()
-        side = int((high - low - SIDE_PIN_MARGIN) / SIDE_PIN_PITCH + 1e-6) + 1
-        capacity = {"north": 0, "south": 0, "west": side, "east": side}
+        edges = self.pin_edges()
+        capacity = {edge: 0 for edge in EDGES}
 
         # North and south edges hold a lane pin over each partition lane pin
         # that faces them.
@@ -808,14 +981,27 @@ class Checker:
                 box = self.pin_box(name, pin)
                 capacity["north" if box[1] + box[3] > y1 + y2 else "south"] += 1
 
+        # Any other edge with pins holds one a side pitch apart, beside the
+        # strip on a top's west and east edges and along the core elsewhere.
+        for edge in edges:
+            if capacity[edge]:
+                continue
+            if edge in ("west", "east"):
+                low, high = self.strip() if self.plan else (self.core[1], self.core[3])
+            else:
+                low, high = self.core[0], self.core[2]
+            capacity[edge] = int((high - low - SIDE_PIN_MARGIN) / SIDE_PIN_PITCH + 1e-6) + 1
+
         placed = {edge: [] for edge in capacity}
         for name, pin in self.design["pins"].items():
             if pin["use"] in ("POWER", "GROUND") or pin["place"] is None:
                 continue
             placed[self.edge_of(pin["place"])].append(name)
         faults, counts, closest = [], [], None
-        for edge in ("north", "west", "east", "south"):
+        for edge in EDGES:
             names = placed[edge]
+            if edge not in edges and not names:
+                continue
             counts.append(f"{edge} {len(names)} of {capacity[edge]}")
             if not names:
                 faults.append(f"no pins on the {edge} edge")
@@ -888,7 +1074,7 @@ class Checker:
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--design", required=True, choices=["flim_partition", *TOP_PLANS])
+    parser.add_argument("--design", required=True, choices=[*PARTITION_PLANS, *TOP_PLANS])
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--chains", required=True)
@@ -898,6 +1084,13 @@ def main():
     parser.add_argument("--utilization-tolerance", type=float, required=True)
     parser.add_argument("--spare-reach", type=float, required=True)
     parser.add_argument("--case", help="a bad input that must fail the named checks")
+    # A derivative's make sets its layout settings on its command line,
+    # which puts them in the check's environment.
+    parser.add_argument("--sram-columns", default=os.environ.get("SRAM_COLUMNS"),
+                        help="SRAM columns as edge:orientation:SRAMs from the south (default $SRAM_COLUMNS)")
+    parser.add_argument("--shape", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        default=[float(value) for value in os.environ.get("PARTITION_SHAPE", "").split()] or None,
+                        help="the partition outline's shape in um (default $PARTITION_SHAPE)")
     args = parser.parse_args()
 
     # Any error, a crash included, fails the whole run rather than a single
@@ -911,7 +1104,7 @@ def main():
                 case = json.load(handle)
             apply_case(design, case)
         checker = Checker(design, lef, args)
-        extra = TOP_PLANS[args.design]["checks"] if args.design in TOP_PLANS else ()
+        extra = {**PARTITION_PLANS, **TOP_PLANS}[args.design]["checks"]
         for name in CHECKS:
             if name in COMMON_CHECKS or name in extra:
                 getattr(checker, name)()

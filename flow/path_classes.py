@@ -32,6 +32,19 @@ PARTITION = [
     ("other internal", lambda p: True),
 ]
 
+# The register-file derivative's partition: its bank loops split at the
+# read-data select, and the grant's copies of the queues' counts
+SELECT_START = re.compile(r"\.u_sram\.(g_half\[\d\]\.u_macro/|read_high)")
+PARTITION_RF64 = PARTITION[:5] + [
+    ("lane head to queue entry",
+     lambda p: p["start"].startswith("g_lane[") and re.search(r"\.u_queue\.entry", p["end"]) is not None),
+    ("into the count copies (pushes and pops)", lambda p: p["end"].startswith("g_copy[")),
+    ("SRAM data through the select to RM",
+     lambda p: SELECT_START.search(p["start"]) is not None and re.search(r"\.u_bank\.rm_", p["end"]) is not None),
+    ("RM loop", lambda p: re.search(r"\.u_bank\.rm_", p["end"]) is not None),
+    ("other internal", lambda p: True),
+]
+
 STRIP_UNITS = [
     ("strip internal: output buffer", r"^u_out_buffer\."),
     ("strip internal: divider", r"\.u_divider\."),
@@ -101,7 +114,7 @@ def classify(rows, classes):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", choices=["partition", "top"], required=True)
+    parser.add_argument("--level", choices=["partition", "partition_rf64", "top"], required=True)
     parser.add_argument("--setup", required=True, help="paths at the slow corner")
     parser.add_argument("--hold", required=True, help="paths at the fast corner")
     parser.add_argument("--optional", nargs="*", default=["other internal", "other ports (reset, scan)",
@@ -109,7 +122,7 @@ def main():
                         help="classes that may hold no path")
     args = parser.parse_args()
 
-    classes = PARTITION if args.level == "partition" else TOP
+    classes = {"partition": PARTITION, "partition_rf64": PARTITION_RF64, "top": TOP}[args.level]
     setup = classify(read_paths(args.setup), classes)
     hold = classify(read_paths(args.hold), classes)
 

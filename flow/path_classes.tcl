@@ -31,6 +31,13 @@ proc write_paths {check file} {
     if {[llength $partition_outputs]} {
         lappend queries [list -through $partition_outputs]
     }
+    # A level may name more cells to start from or end at, whose classes the
+    # worst path to an endpoint would hide.
+    foreach {option name} {-from CLASS_FROM -to CLASS_TO} {
+        if {[info exists ::env($name)] && $::env($name) ne ""} {
+            lappend queries [list $option [get_cells $::env($name)]]
+        }
+    }
     set path_ends {}
     foreach query $queries {
         lappend path_ends {*}[find_timing_paths -path_delay $delay -group_path_count 1000000 \

@@ -37,6 +37,7 @@ rf64-rtl: $(RF64_RTL_DIR)/.patched
 include rf64/settings.mk
 -include rf64/bench.mk
 -include rf64/lockstep.mk
+-include rf64/checks.mk
 
 # Settings of the derivative
 # Everything not named here is revision A's. The bank increment enables keep
@@ -50,6 +51,8 @@ RF64_SETTINGS := \
   FLOW_SDC_flim_partition=constraints/flim_partition_rf64.flow.sdc \
   CLASS_SDC_flim_partition=constraints/flim_partition_rf64.func.sdc \
   CHECK_DESIGN_flim_partition=flim_partition_rf64 CHECK_DESIGN_flim_top=flim_top_rf64 \
+  CLASS_KIND_flim_partition=partition_rf64 CLASS_FROM_flim_partition='*u_macro *read_high*' \
+  CLASS_TO_flim_partition='g_copy*' \
   POWER_TOML=signoff/flim_top_rf64.power.toml
 
 rf64_make = $(MAKE) --no-print-directory BUILD=$(RF64_BUILD) RF64=1 $(RF64_SETTINGS)
@@ -70,7 +73,7 @@ place-rf64-partition: rf64-rtl
 timing-rf64-partition: rf64-rtl
 	$(rf64_make) timing-flim_partition
 classes-rf64-partition: rf64-rtl
-	$(rf64_make) path-classes-flim_partition-place
+	$(rf64_make) path-classes-flim_partition-place path-classes-flim_partition-final
 layout-rf64-partition: rf64-rtl
 	$(rf64_make) gds-flim_partition
 views-rf64: rf64-rtl
