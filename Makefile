@@ -135,6 +135,13 @@ signoff-function: $(foreach design,$(DESIGNS),signoff-function-$(design))
 $(addprefix signoff-function-,$(DESIGNS)): signoff-function-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$*.fn
 
+# The landing tests run the top's bench alone. Its coverage and mutant
+# checks, about 200 s, make room for the register-file derivative's steps
+# and run in every whole sign-off run of the top.
+.PHONY: signoff-bench-flim_top
+signoff-bench-flim_top:
+	$(SIGNOFF) run signoff/flim_top.toml --only lock,design,bench --out $(BUILD)/signoff/flim_top.bench
+
 EARLY_INPUT_flim_partition ?= $(BUILD)/flim_partition/synth/synth.v
 EARLY_INPUT_flim_top ?= $(BUILD)/flim_top/synth/synth.v
 signoff-early: $(foreach design,$(DESIGNS),signoff-early-$(design))
@@ -148,9 +155,9 @@ signoff-early-ci:
 	$(MAKE) --no-print-directory signoff-early-flim_top EARLY_INPUT_flim_top=$(BUILD)/flim_top/synth/synth.v
 
 # Both levels of revisions A and B, the dual-edge top and both levels of the
-# 1.12 GHz grade, each level after the partition of its configuration. The
-# seven runs go one at a time, since two at once would crowd the machine's
-# memory. SIGNOFF_FLAGS=--release makes it the release run.
+# 1.12 GHz grade and of the register-file derivative, each level after the
+# partition of its configuration. The nine runs go one at a time, since two
+# at once would crowd the machine's memory. SIGNOFF_FLAGS=--release makes it the release run.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff-levels
 # Every step is a make of its own, one after the other. Two makes at once
@@ -166,11 +173,13 @@ signoff:
 	$(MAKE) --no-print-directory checks-dual-all
 	$(MAKE) --no-print-directory check-port-budget-revb
 	$(MAKE) --no-print-directory check-port-budget-case
+	$(MAKE) --no-print-directory checks-rf64-all
 signoff-levels:
 	$(MAKE) --no-print-directory signoff-flim_top
 	$(MAKE) --no-print-directory signoff-flim_top_revb
 	$(MAKE) --no-print-directory signoff-dual
 	$(MAKE) --no-print-directory signoff-fast
+	$(MAKE) --no-print-directory signoff-rf64
 signoff-flim_top: signoff-flim_partition
 signoff-flim_top_revb: signoff-flim_partition_revb
 $(addprefix signoff-,$(DESIGNS)): signoff-%: $(SRAM_LIB_SIGNOFF)
@@ -228,20 +237,22 @@ check-placed-run-case:
 	$(call run_placed_checks,$(BUILD)/flim_partition/place/4_place.odb,$(BUILD)/flim_partition/checks/case.log)
 
 # Everything from committed files
-all: synth synth-counts $(foreach design,$(DESIGNS),vt-mix-$(design)) bench $(ALL_FLOW) layout-dual equivalence-partition signoff-early
+all: synth synth-counts $(foreach design,$(DESIGNS),vt-mix-$(design)) bench $(ALL_FLOW) layout-dual layout-rf64 \
+  equivalence-partition signoff-early
 
 # Landing tests
 # Each step runs even when an earlier one fails. The last line gives the counts.
-TEST_STEPS ?= $(foreach design,$(DESIGNS),signoff-function-$(design)) \
+TEST_STEPS ?= signoff-function-flim_partition signoff-bench-flim_top \
   $(or $(CI_FLOW_STEPS),place-flim_partition) check-placed-flim_partition check-placed-case \
   equivalence-partition signoff-early-ci $(or $(CI_FLOW_CHECKS),check-targets-flim_partition) model-test \
-  check-queue-reach check-queue-reach-case $(FAST_TEST_STEPS) $(DUAL_TEST_STEPS)
+  check-queue-reach check-queue-reach-case $(FAST_TEST_STEPS) $(DUAL_TEST_STEPS) $(RF64_TEST_STEPS)
 test:
 	@passed=0; failed=0; failures=; \
 	for step in $(TEST_STEPS); do \
-	  echo "=== $$step"; \
+	  echo "=== $$step"; start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	  echo "=== $$step took $$(( $$(date +%s) - start )) s"; \
 	done; \
 	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
 	echo "$$passed passed, $$failed failed"; \

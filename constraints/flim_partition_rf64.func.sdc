@@ -24,31 +24,32 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
 # Port budgets
-# Each group takes the budget that the derivative's top derives for it, with
-# 2 ps of margin (make check-port-budget-rf64, and the specification, section
-# Port budgets of the register-file derivative). The layout starts from
-# revision A's derived budgets, and the placement and repair constraints
-# carry the same figures.
+# Each group takes the hardest budget that the derivative's top has derived
+# for it over its layouts, with 2 ps of margin (make check-port-budget-rf64,
+# and the specification, section Port budgets of the register-file
+# derivative). The top's arrivals at our pins moved by up to 47 ps from one
+# layout of the top to the next, so one layout's figures would not hold for
+# the next. The placement and repair constraints carry the same figures.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # Event lanes, north edge
 set lane_inputs [get_ports {evt_valid* evt_data*}]
 set lane_outputs [get_ports evt_ready*]
-set_input_delay {*}$core -max 471 $lane_inputs
+set_input_delay {*}$core -max 504 $lane_inputs
 set_input_delay {*}$core -min -53 $lane_inputs
-set_output_delay {*}$core -max 472 $lane_outputs
-set_output_delay {*}$core -min 32 $lane_outputs
+set_output_delay {*}$core -max 531 $lane_outputs
+set_output_delay {*}$core -min 12 $lane_outputs
 
 # Sweep and reset, south edge
 set sweep_inputs [get_ports {swp_valid swp_addr*}]
 set return_outputs [get_ports {swp_rdata* swp_rvalid swp_merge init_done}]
 set reset_input [get_ports core_rst_n]
-set_input_delay {*}$core -max 362 $sweep_inputs
+set_input_delay {*}$core -max 455 $sweep_inputs
 set_input_delay {*}$core -min -11 $sweep_inputs
-set_output_delay {*}$core -max 577 $return_outputs
-set_output_delay {*}$core -min -10 $return_outputs
-set_input_delay {*}$core -max 270 $reset_input
+set_output_delay {*}$core -max 626 $return_outputs
+set_output_delay {*}$core -min -26 $return_outputs
+set_input_delay {*}$core -max 326 $reset_input
 set_input_delay {*}$core -min -2 $reset_input
 
 # Scan data, south edge

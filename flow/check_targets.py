@@ -22,6 +22,7 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 SIDE_PIN_PITCH = 0.192
 SIDE_PIN_MARGIN = 2.0
 PARTITION_PIN_LAYER = "M5"
+SCAN_BUFFER_DEPTH = 24
 ASPECT_TOLERANCE = 0.05
 EDGES = ("north", "west", "east", "south")
 
@@ -683,11 +684,12 @@ class Checker:
         components = self.design["components"]
 
         # Repair may have buffered a flop's output, so the next SI can lie
-        # behind buffers and inverters.
+        # behind buffers and inverters: eleven of them on the derivative's
+        # hop from a port band's spare flop down to the strip.
         def scan_loads(terms, depth=0):
             loads = [(inst, pin) for inst, pin in terms
                      if pin == "SI" or (inst == "PIN" and pin.startswith("scan_out"))]
-            if loads or depth > 8:
+            if loads or depth > SCAN_BUFFER_DEPTH:
                 return loads
             for inst, pin in terms:
                 master = components.get(inst, {}).get("master", "")

@@ -93,14 +93,15 @@ pin-order-case: $(HANDOFF_DEFS)
 # the register that the procedure picks in that corner. One corner a
 # session, on one thread.
 HANDOFF_FOLDERS := flim_partition flim_top flim_partition_revb flim_top_revb flim_partition_fast flim_top_fast \
-  flim_top_dual
+  flim_top_dual flim_partition_rf64 flim_top_rf64
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SDC_DIR := $(BUILD)/handoff_sdc
 BUDGET_PROCEDURE := /opt/signoff/sdc.tcl
-handoff_level = $(patsubst %_dual,%,$(patsubst %_fast,%,$(patsubst %_revb,%,$(1))))
+handoff_level = $(patsubst %_rf64,%,$(patsubst %_dual,%,$(patsubst %_fast,%,$(patsubst %_revb,%,$(1)))))
 # The grade's functional constraints are its own, its shift constraints A's.
-# The dual-edge top takes revision A's top constraints.
+# The dual-edge top and the register-file derivative's top take revision
+# A's top constraints, the derivative's partition its own.
 handoff_source = $(or $(wildcard constraints/$(1).$(2).sdc),constraints/$(call handoff_level,$(1)).$(2).sdc)
 HANDOFF_FINAL_flim_partition = $(BUILD)/flim_partition/final/flim_partition
 HANDOFF_FINAL_flim_top = $(BUILD)/flim_top/final/flim_top
@@ -109,11 +110,18 @@ HANDOFF_FINAL_flim_top_revb = $(REVB_DIR)/final/flim_top
 HANDOFF_FINAL_flim_partition_fast = $(FAST)/flim_partition/final/flim_partition
 HANDOFF_FINAL_flim_top_fast = $(FAST)/flim_top/final/flim_top
 HANDOFF_FINAL_flim_top_dual = $(DUAL_TOP)/final/flim_top
+HANDOFF_FINAL_flim_partition_rf64 = $(BUILD)/rf64/flim_partition/final/flim_partition
+HANDOFF_FINAL_flim_top_rf64 = $(BUILD)/rf64/flim_top/final/flim_top
 # Each top reads the partition views of its own revision.
 HANDOFF_MACRO_VIEWS_flim_top = $(PARTITION_VIEWS)
 HANDOFF_MACRO_VIEWS_flim_top_revb = $(REVB_PARTITION_VIEWS)
 HANDOFF_MACRO_VIEWS_flim_top_fast = $(FAST)/flim_partition/views
 HANDOFF_MACRO_VIEWS_flim_top_dual = $(DUAL_PARTITION_VIEWS)
+HANDOFF_MACRO_VIEWS_flim_top_rf64 = $(BUILD)/rf64/flim_partition/views
+# The derivative's levels hold the 64-word register file.
+HANDOFF_SRAM_LIB_flim_partition_rf64 = $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib
+HANDOFF_SRAM_LIB_flim_top_rf64 = $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib
+handoff_sram_lib = $(or $(HANDOFF_SRAM_LIB_$(1)),$(SRAM_LIB))
 handoff_macro_lib = $(if $(HANDOFF_MACRO_VIEWS_$(1)),$(HANDOFF_MACRO_VIEWS_$(1))/flim_partition_$(2).lib)
 handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(HANDOFF_SDC_DIR)/$(1)/$(call handoff_level,$(1))_$(corner).$(mode).sdc))
@@ -123,13 +131,13 @@ define handoff_sdc_stage
 STAMP_FILES_handoff_sdc.$(1).$(2).$(3) = $(HANDOFF_FINAL_$(1)).odb $(HANDOFF_FINAL_$(1)).spef \
   $(call handoff_source,$(1),$(2)) $(call handoff_macro_lib,$(1),$(3)) \
   $(BUDGET_PROCEDURE) flow/handoff_sdc.tcl flow/handoff.mk
-STAMP_SETTINGS_handoff_sdc.$(1).$(2).$(3) = $(LIBS_$(3)) $(SRAM_LIB)
+STAMP_SETTINGS_handoff_sdc.$(1).$(2).$(3) = $(LIBS_$(3)) $(call handoff_sram_lib,$(1))
 $(STAMPS)/handoff_sdc.$(1).$(2).$(3).sha: $(HANDOFF_FINAL_$(1)).odb $(HANDOFF_FINAL_$(1)).spef \
   $(call handoff_macro_lib,$(1),$(3))
 $(HANDOFF_SDC_DIR)/$(1)/$(call handoff_level,$(1))_$(3).$(2).sdc: $(STAMPS)/handoff_sdc.$(1).$(2).$(3).sha
 	@mkdir -p $$(@D)
 	@THREADS=1 CORNER=$(3) SOURCE_SDC=$(call handoff_source,$(1),$(2)) OUT=$$@ \
-	  HANDOFF_LIBS='$(LIBS_$(3)) $(SRAM_LIB) $(call handoff_macro_lib,$(1),$(3))' \
+	  HANDOFF_LIBS='$(LIBS_$(3)) $(call handoff_sram_lib,$(1)) $(call handoff_macro_lib,$(1),$(3))' \
 	  DATABASE=$(HANDOFF_FINAL_$(1)).odb SPEF=$(HANDOFF_FINAL_$(1)).spef \
 	  $(PNR) -exit flow/handoff_sdc.tcl > $$(@:.sdc=.log) 2>&1 || { tail -20 $$(@:.sdc=.log); exit 1; }
 	@grep -qx 'wrote $$@' $$(@:.sdc=.log) || { tail -20 $$(@:.sdc=.log); echo "$$@: not written"; exit 1; }
@@ -170,6 +178,12 @@ HANDOFF_FAST_flim_top = $(addprefix $(FAST)/flim_top/final/flim_top.,gds v spef)
 HANDOFF_DUAL_flim_top = $(addprefix $(DUAL_TOP)/final/flim_top.,gds v spef) \
   $(addprefix $(DUAL_TOP)/views/flim_top,.lef _SS.lib _TT.lib _FF.lib) \
   $(call handoff_sdcs,flim_top_dual)
+HANDOFF_RF64_flim_partition = $(addprefix $(BUILD)/rf64/flim_partition/final/flim_partition.,gds v spef) \
+  $(addprefix $(BUILD)/rf64/flim_partition/views/flim_partition,.lef _SS.lib _TT.lib _FF.lib) \
+  $(call handoff_sdcs,flim_partition_rf64)
+HANDOFF_RF64_flim_top = $(addprefix $(BUILD)/rf64/flim_top/final/flim_top.,gds v spef) \
+  $(addprefix $(BUILD)/rf64/flim_top/views/flim_top,.lef _SS.lib _TT.lib _FF.lib) \
+  $(call handoff_sdcs,flim_top_rf64)
 
 # $(1) folder under build/handoff, $(2) files
 define gather_views
@@ -181,7 +195,7 @@ define gather_views
 	@echo "$(1): $$(ls $(HANDOFF)/$(1) | tr '\n' ' ')"
 endef
 
-.PHONY: handoff handoff-a handoff-fast handoff-dual-views
+.PHONY: handoff handoff-a handoff-fast handoff-dual-views handoff-rf64-views
 handoff: handoff-a handoff-revb handoff-fast handoff-dual-views check-handoff-constraints check-handoff-constraints-case
 handoff-a: $(HANDOFF_A_flim_partition) $(HANDOFF_A_flim_top)
 	$(call gather_views,flim_partition,$(HANDOFF_A_flim_partition))
@@ -195,6 +209,9 @@ handoff-fast: $(HANDOFF_FAST_flim_partition) $(HANDOFF_FAST_flim_top)
 # The dual-edge top's partition is revision B's, gathered with it.
 handoff-dual-views: $(HANDOFF_DUAL_flim_top) handoff-revb
 	$(call gather_views,flim_top_dual,$(HANDOFF_DUAL_flim_top))
+handoff-rf64-views: $(HANDOFF_RF64_flim_partition) $(HANDOFF_RF64_flim_top)
+	$(call gather_views,flim_partition_rf64,$(HANDOFF_RF64_flim_partition))
+	$(call gather_views,flim_top_rf64,$(HANDOFF_RF64_flim_top))
 
 # Load check of the hand-off constraints
 # Each folder, mode and corner is read in a fresh timing session that holds
@@ -214,11 +231,14 @@ HANDOFF_GATHER_flim_top_revb := handoff-revb
 HANDOFF_GATHER_flim_partition_fast := handoff-fast
 HANDOFF_GATHER_flim_top_fast := handoff-fast
 HANDOFF_GATHER_flim_top_dual := handoff-dual-views
+HANDOFF_GATHER_flim_partition_rf64 := handoff-rf64-views
+HANDOFF_GATHER_flim_top_rf64 := handoff-rf64-views
 HANDOFF_MACRO_FOLDER_flim_top := flim_partition
 HANDOFF_MACRO_FOLDER_flim_top_revb := flim_partition_revb
 HANDOFF_MACRO_FOLDER_flim_top_fast := flim_partition_fast
 HANDOFF_MACRO_FOLDER_flim_top_dual := flim_partition_revb
-handoff_load_libs = $(LIBS_$(2)) $(SRAM_LIB) \
+HANDOFF_MACRO_FOLDER_flim_top_rf64 := flim_partition_rf64
+handoff_load_libs = $(LIBS_$(2)) $(call handoff_sram_lib,$(1)) \
   $(if $(HANDOFF_MACRO_FOLDER_$(1)),$(HANDOFF)/$(HANDOFF_MACRO_FOLDER_$(1))/flim_partition_$(2).lib)
 HANDOFF_SESSIONS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 handoff_mode = $(word 1,$(subst _, ,$(1)))
@@ -244,7 +264,7 @@ define handoff_check_folder
 STAMP_FILES_handoff_check.$(1) = $(HANDOFF)/$(1)/manifest.tsv \
   $(if $(HANDOFF_MACRO_FOLDER_$(1)),$(HANDOFF)/$(HANDOFF_MACRO_FOLDER_$(1))/manifest.tsv) \
   checks/handoff_load.tcl flow/handoff.mk
-STAMP_SETTINGS_handoff_check.$(1) = $(LIBS_SS) $(LIBS_TT) $(LIBS_FF) $(SRAM_LIB) $(HANDOFF_LOAD_TIMEOUT_S)
+STAMP_SETTINGS_handoff_check.$(1) = $(LIBS_SS) $(LIBS_TT) $(LIBS_FF) $(call handoff_sram_lib,$(1)) $(HANDOFF_LOAD_TIMEOUT_S)
 $(STAMPS)/handoff_check.$(1).sha: $(HANDOFF_GATHER_$(1))
 $(HANDOFF_CHECK)/$(1)/%/summary.tsv: $(STAMPS)/handoff_check.$(1).sha
 	$$(call run_handoff_load,$(1),$$(call handoff_corner,$$*),$(HANDOFF)/$(1)/$(call handoff_level,$(1))_$$(call handoff_corner,$$*).$$(call handoff_mode,$$*).sdc,$$(@D))

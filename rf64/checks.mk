@@ -6,7 +6,7 @@
 # through the environment.
 RF64_TARGET_CASES := $(sort $(wildcard tests/cases/check_targets_rf64/*.json))
 
-.PHONY: check-targets-rf64 check-targets-rf64-case
+.PHONY: check-targets-rf64 check-targets-rf64-case check-targets-rf64-partition check-targets-rf64-partition-case
 check-targets-rf64: rf64-rtl
 	$(rf64_make) $(addprefix check-targets-,$(RF64_LEVELS))
 
@@ -21,3 +21,11 @@ check-targets-rf64-case: rf64-rtl
 	  echo "rf64: $$case on $$level"; \
 	  $(rf64_make) check-targets-$$level CHECK_CASE="--case $$case" || exit 1; \
 	done
+
+# The partition's check and its cases alone, for the landing tests, which
+# place the derivative's partition but not its top
+check-targets-rf64-partition: rf64-rtl
+	$(rf64_make) check-targets-flim_partition
+check-targets-rf64-partition-case:
+	$(MAKE) --no-print-directory check-targets-rf64-case \
+	  RF64_TARGET_CASES='$(filter %/flim_partition_rf64_%,$(RF64_TARGET_CASES))'

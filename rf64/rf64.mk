@@ -123,6 +123,9 @@ signoff-early-rf64: rf64-rtl
 	$(SIGNOFF) run signoff/flim_top_rf64.toml --early $(RF64_BUILD)/flim_top/synth/synth.v \
 	  --out $(RF64_BUILD)/signoff/flim_top_rf64.early
 
+# Landing tests of the derivative
+RF64_TEST_STEPS := signoff-early-rf64 check-targets-rf64-partition check-targets-rf64-partition-case
+
 power-sources-rf64: rf64-rtl
 	$(rf64_make) power-sources
 
@@ -160,7 +163,7 @@ equivalence-final-rf64-flim_top: EQUIV_LIBS = $(LIBS_SS) $(RF64_SRAM_LIB) \
   $(shell readlink -f $(RF64_BUILD)/flim_partition/views/flim_partition_SS.lib)
 equivalence-final-rf64-flim_top: EQUIV_CLOCKS = core_clk ahb_hclk
 equivalence-final-rf64-flim_top: EQUIV_EXTRA = $(EQUIV_TWO_CLOCKS)
-equivalence-final-rf64-flim_partition equivalence-final-rf64-flim_top: rf64-final
+$(addprefix equivalence-final-rf64-,$(RF64_LEVELS)): equivalence-final-rf64-%: rf64-final
 	$(call run_equivalence,$(RF64_BUILD)/$*/equivalence_final)
 
 # Spare maps and pin orders of both levels
@@ -183,5 +186,29 @@ check-rf64-generated: rf64-final
 	  diff -u $(GENERATED)/$$table.tsv $(RF64_BUILD)/generated/$$table.tsv || status=1; done; \
 	if [ $$status -ne 0 ]; then echo "rf64 tables: committed tables differ from the layouts (make rf64-generated)"; exit 1; fi
 	@echo "rf64 tables: committed spare maps and pin orders match the layouts"
+
+# Hand-off views of both levels with their plain constraints, each mode and
+# corner loaded in a fresh timing session
+.PHONY: handoff-rf64
+handoff-rf64: handoff-rf64-views $(foreach level,$(RF64_LEVELS),\
+  $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_CHECK)/$(level)_rf64/$(session)/summary.tsv))
+	@echo "rf64 hand-off: $(words $(HANDOFF_SESSIONS)) sessions a level loaded with no warning and no gap"
+
+# Every own check of the derivative, one make at a time. The lockstep and the
+# mutants rebuild the bench, and the port budgets read the sign-off runs.
+.PHONY: checks-rf64-all
+checks-rf64-all:
+	$(MAKE) --no-print-directory checks-rf64
+	$(MAKE) --no-print-directory check-targets-rf64
+	$(MAKE) --no-print-directory check-targets-rf64-case
+	$(MAKE) --no-print-directory equivalence-final-rf64
+	$(MAKE) --no-print-directory check-rf64-generated
+	$(MAKE) --no-print-directory handoff-rf64
+	$(MAKE) --no-print-directory bench-rf64
+	$(MAKE) --no-print-directory bench-rf64-mutants
+	$(MAKE) --no-print-directory lockstep-rf64
+	$(MAKE) --no-print-directory lockstep-rf64-case
+	$(MAKE) --no-print-directory check-port-budget-rf64
+	$(MAKE) --no-print-directory check-port-budget-rf64-case
 
 endif

@@ -32,24 +32,24 @@ sdc = ["constraints/flim_partition_rf64.shift.sdc"]
 [[timing.port]]
 name = "evt_*"
 modes = ["func"]
-input_ns = [-0.053, 0.471]
-output_ns = [0.032, 0.472]
+input_ns = [-0.053, 0.504]
+output_ns = [0.012, 0.531]
 
 [[timing.port]]
 name = "swp_*"
 modes = ["func"]
-input_ns = [-0.011, 0.362]
-output_ns = [-0.010, 0.577]
+input_ns = [-0.011, 0.455]
+output_ns = [-0.026, 0.626]
 
 [[timing.port]]
 name = "init_done"
 modes = ["func"]
-output_ns = [-0.010, 0.577]
+output_ns = [-0.026, 0.626]
 
 [[timing.port]]
 name = "core_rst_n"
 modes = ["func"]
-input_ns = [-0.002, 0.270]
+input_ns = [-0.002, 0.326]
 
 [[timing.port]]
 name = "*"
