@@ -28,4 +28,4 @@ check-targets-rf64-partition: rf64-rtl
 	$(rf64_make) check-targets-flim_partition
 check-targets-rf64-partition-case:
 	$(MAKE) --no-print-directory check-targets-rf64-case \
-	  RF64_TARGET_CASES='$(filter %/flim_partition_rf64_%,$(RF64_TARGET_CASES))'
+	  RF64_TARGET_CASES='$(filter tests/cases/check_targets_rf64/flim_partition_rf64_%,$(RF64_TARGET_CASES))'

@@ -115,16 +115,21 @@ signoff-rf64-flim_top: rf64-rtl $(REVB_DIR)/final/flim_top.def
 	$(SIGNOFF) run signoff/flim_top_rf64.toml $(SIGNOFF_FLAGS) --out $(RF64_BUILD)/signoff/flim_top_rf64
 
 # Constraints and taps of the placed partition, and the top held to its
-# constraints on its synthesized netlist, as for revision A
-signoff-early-rf64: rf64-rtl
-	$(rf64_make) place-flim_partition synth-flim_top $(RF64_BUILD)/kit/fakeregfile_64x64.lib
-	$(SIGNOFF) run signoff/flim_partition_rf64.toml --early $(RF64_BUILD)/flim_partition/place/4_place.def \
-	  --out $(RF64_BUILD)/signoff/flim_partition_rf64.early
+# constraints on its synthesized netlist, as for revision A. The landing
+# tests run the partition's part alone, since the top's synthesis needs the
+# routed partition's views.
+.PHONY: signoff-early-rf64-partition
+signoff-early-rf64: signoff-early-rf64-partition
+	$(rf64_make) synth-flim_top
 	$(SIGNOFF) run signoff/flim_top_rf64.toml --early $(RF64_BUILD)/flim_top/synth/synth.v \
 	  --out $(RF64_BUILD)/signoff/flim_top_rf64.early
+signoff-early-rf64-partition: rf64-rtl
+	$(rf64_make) place-flim_partition $(RF64_BUILD)/kit/fakeregfile_64x64.lib
+	$(SIGNOFF) run signoff/flim_partition_rf64.toml --early $(RF64_BUILD)/flim_partition/place/4_place.def \
+	  --out $(RF64_BUILD)/signoff/flim_partition_rf64.early
 
 # Landing tests of the derivative
-RF64_TEST_STEPS := signoff-early-rf64 check-targets-rf64-partition check-targets-rf64-partition-case
+RF64_TEST_STEPS := signoff-early-rf64-partition check-targets-rf64-partition check-targets-rf64-partition-case
 
 power-sources-rf64: rf64-rtl
 	$(rf64_make) power-sources
