@@ -206,10 +206,16 @@ def read_def(path):
 
 
 def apply_case(design, case):
-    """Move or turn components, or move die edges ("die": offsets of x1 y1 x2 y2)."""
+    """Move, turn or swap components, or move die edges ("die": offsets of x1 y1 x2 y2)."""
     for edit in case.get("edits", [case.get("edit")]):
         if edit is None:
             raise DefError("case has no edit")
+        if "swap" in edit:
+            first, second = (design["components"].get(name) for name in edit["swap"])
+            if first is None or second is None or first["place"] is None or second["place"] is None:
+                raise DefError(f"case names no placed components {edit['swap']}")
+            first["place"], second["place"] = second["place"], first["place"]
+            continue
         if "die" in edit:
             design["die"] = [value + offset for value, offset in zip(design["die"], edit["die"])]
             continue
