@@ -43,7 +43,6 @@
       "build/rf64/revision/tb/flim_tb_pkg.sv",
       "build/rf64/revision/tb/flim_ahb_checker.sv",
       "build/rf64/revision/tb/flim_axis_checker.sv",
-      "build/rf64/revision/tb/flim_sram_monitor.sv",
       "build/rf64/revision/tb/flim_tb.sv"
     ],
     "inc": [],

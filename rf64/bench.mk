@@ -92,17 +92,21 @@ bench-rf64: $(RF64_BENCH)/obj/Vflim_tb $(RF64_BENCH)/runs.txt
 # the two directed cases' runs for the register files, whose counts at the
 # sweep catch the select and write mutants, and the queues run for the count
 # copy, whose acceptance model holds every evt_ready against the queues'
-# true occupancy while all four lanes push in pop cycles. The last two break
-# the bank SRAM's contract where no port can see it, and only the bench's
-# register-file monitors catch them. A write clock that rises at the falling
-# edge of core_clk shows in the clear after the first reset of any run, while
-# a read select that loads in every cycle needs traffic, which the workload
-# run brings within its first cycles.
-RF64_MUTANT_NAMES := select_unregistered select_inverted write_wrong_macro grant_count_drift \
-  write_clock_inverted select_loads_always
+# true occupancy while all four lanes push in pop cycles.
+RF64_MUTANT_NAMES := select_unregistered select_inverted write_wrong_macro grant_count_drift
 RF64_MUTANT_RUNS := select_unregistered:macro_boundary select_inverted:macro_boundary \
-  write_wrong_macro:same_edge grant_count_drift:queues \
-  write_clock_inverted:reset_config select_loads_always:workload
+  write_wrong_macro:same_edge grant_count_drift:queues
+
+# Listed misses
+# Sign-off's mutant check left these two, which break the bank SRAM's
+# contract where no port can see it: a write clock gate on an inverted clock
+# (the register file writes half a cycle early, and the one read that could
+# see it is forwarded) and a read select that loads in every cycle (the read
+# data changes between reads, which the pipeline never uses). A bench
+# monitor bound into every register file and wrapper caught both, but
+# sign-off's design check refuses a bench that reaches inside the design,
+# so no run catches them now and they are not run here.
+RF64_MUTANT_MISSES := write_clock_inverted select_loads_always
 
 $(RF64_MUTANTS)/%/obj/Vflim_tb: $(RF64_RTL_DIR)/.patched tests/cases/rf64/%.patch
 	@rm -rf $(RF64_MUTANTS)/$* && mkdir -p $(RF64_MUTANTS)/$*/copy
