@@ -259,6 +259,54 @@ argument.
        dual's routed database (the placer set the center register at
        x 126 um between the half registers at 127 um and the gather at
        101 um); sign-off ``slack`` of both levels
+   * - DR-27
+     - In the register-file derivative's partition, of about 82 x 155 um, a
+       grant formed at a distant queue would load the lane's head, skid
+       entry and ``evt_ready`` in the same cycle after crossing the
+       partition twice, about 420 um of wire against revision A's
+       lane-head-to-queue path with +57 ps. A new stage would break the
+       six-cycle bound from detection to write.
+     - high
+     - Every lane's grant is formed beside the lane slices from copies of
+       the queues' occupancy counts, and only the pushes, their slots and
+       each queue's pop cross the partition. The round-robin order already
+       sits with the grant. No stage is added.
+     - ``make lockstep-rf64`` (12 of 12 runs, every output at every edge of
+       both clocks against revision B) with its case (a count that misses a
+       pop fails on ``evt_ready``); ``make bench-rf64-mutants``; path
+       classes lane head to queue entry and into the count copies at
+       placement and sign-off
+   * - DR-28
+     - The landing tests took 1,183 s before the derivative, 17 s under the
+       20-minute aim, and its bench, early sign-off and lockstep would
+       push them past it.
+     - medium
+     - The derivative's partition enters the landing tests with its early
+       sign-off and its floorplan check and cases, about 100 s, and the
+       top's coverage and mutant checks, about 200 s, leave them for the
+       whole sign-off runs. The derivative's top checks, lockstep, bench
+       and mutants run in ``make signoff``.
+     - Landing tests' wall time from a clean clone (run record Layout of
+       the register-file derivative)
+   * - DR-29
+     - The first draft of the derivative's partition limits set 46,000
+       cells, twice 23,000 for sixteen banks, though a partition has eight
+       banks and the selects add about 530 cells to revision B's 21,865.
+     - low
+     - The locked ceiling is 44,000 cells, as for revision A.
+     - Sign-off ``placement`` and ``size`` of ``flim_partition_rf64``
+   * - DR-30
+     - Two columns of eight register files (a partition of about 55 x
+       235 um) would make the top about 515 x 259 um, two to one against
+       the specification's four to one, and four columns of four would
+       make it about 970 um long, past the insertion cap.
+     - high
+     - Two logic columns of four banks, each faced by columns of five and
+       three register files, a partition of about 82 x 155 um and a top of
+       about 726 x 179 um. The clock run grows to about 710 um.
+     - ``make check-targets-rf64`` (aspect 4.11, columns and orientation of
+       every register file) with its cases; ``make checks-rf64`` insertion
+       and skew on the routed top; sign-off ``clocks``
    * - R2-1
      - Asynchronous reset assertion into the gating of ``evt_ready`` and
        ``axis_tvalid`` is an untimed path.

@@ -385,3 +385,67 @@ and the hand-off views are as for revision B: 16 scan chains, supplies on
 the M9 straps at 35 um bump pitch, and the views under
 ``build/handoff/flim_top_dual`` from ``make handoff``, which reads the
 partition's views from ``build/handoff/flim_partition_revb``.
+
+Register-file derivative
+------------------------
+
+``flim_top_rf64`` is revision B's block built on register files of at most
+64 words, for a chip whose memory library offers no larger 1R1W macro. It
+has revision B's ports, names, behaviour and budgets. Its partition,
+``flim_partition_rf64``, holds 16 ``fakeregfile_64x64`` macros and is
+taller and wider than revision A's, so the outline is new while the
+floorplan and the pin order are revision A's (specification, section
+Register-file derivative).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Die
+     - 738.774 x 179.550 um, 4.11 to 1
+   * - Partition
+     - 83.214 x 155.520 um, eight in a row, channels of 10.098 um
+   * - Pins
+     - Revision A's edges and order: lanes on the north edge in column
+       order straight above their partition pins, stream and frame
+       controls on the south edge, AHB-Lite on the west, the clock and
+       reset at the east end of the south edge, on the same layers
+   * - Supplies
+     - Revision A's grid and bump pitch, with 16 register files at 3 mW in
+       each partition (about 465 mW in the block)
+
+doc/generated/flim_top_rf64_pins.tsv and flim_partition_rf64_pins.tsv list
+every pin with its edge, position and layer, and the matching spares tables
+list the spare cells, written from the final databases by the same scripts
+as revision A's.
+
+The derivative's clock run is longer than revision A's, so the chip must
+balance the front ends and the stream sink to these figures, not to A's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - SS
+     - FF
+   * - Insertion, latest core register
+     - 590 ps
+     - 391 ps
+   * - Strip's registers, mean
+     - 573 ps
+     - 363 ps
+   * - Partitions' registers, mean
+     - 566 to 579 ps
+     - 359 to 370 ps
+   * - Skew across the eight partitions
+     - 12.8 ps
+     - 10.5 ps
+
+These are late arrivals with the 5% derate from ``make checks-rf64`` on the
+signed-off layout (run record Layout of the register-file derivative). The
+hand-off views are gathered under ``build/handoff/flim_partition_rf64`` and
+``build/handoff/flim_top_rf64`` by ``make handoff-rf64``, which also loads
+each plain constraint file in a fresh timing session.

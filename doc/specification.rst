@@ -519,6 +519,16 @@ leaf and scan chain, with all inputs tied off. Revision A is built so that
 both late changes fit: change 1 is one rewire per bank, and change 2 is a
 zero test of four intensity bits next to the invalid flag in each lane.
 
+The spare share is the spare cells' area over the area of every other
+standard cell, tap cells left out. The flow's summary counts it on each
+stage's database. The spares are sized at first placement, and the clock
+tree, repair and, at the top, the hold fix after routing add cells later, so
+the share falls from stage to stage: revision A's top has 4.09% placed and
+3.76% in its final database. The floorplan check counts the same ratio on
+the placed DEF, and gives the placed summary's figure (4.09% on revision
+A's top, 4.12% on the dual's, whose final database has 3.81%). Both must
+be at least 3%.
+
 Revision B is metal-only. Its database is a script on revision A's routed
 database that rewires spares and tie-offs in V1 and above, moves and resizes
 no instance, and is proved equivalent to the changed RTL. Connections to
@@ -1207,6 +1217,231 @@ constraints find on the routed tree, so they follow the dual's own
 insertion. The edge names in their comments describe revision A's pins.
 The partition's budgets are derived from this top as from revisions A's
 and B's (section Port budgets of the partition).
+
+Register-file derivative
+------------------------
+
+A derivative of the block serves a chip whose memory library offers 1R1W
+register files of at most 64 words. Each bank's 128x64 array is built from
+two ``fakeregfile_64x64`` macros, 16 in a partition and 128 in the block,
+and both levels are laid out afresh: ``flim_partition_rf64`` and
+``flim_top_rf64``. Their modules keep the names ``flim_partition`` and
+``flim_top``, and ``make layout-rf64`` builds them under build/rf64 with
+revision A's scripts and the derivative's settings (rf64/settings.mk).
+Every target of the block stands, with the same clocks, modes,
+uncertainty, derates and top port budgets, and 3 mW for each register file
+in IR drop. The outline goals join the locked limits once this outline is
+released.
+
+The derivative has revision B's function, cycle for cycle at every port of
+both levels: the latencies of the interface document, the bank pipeline's
+six stages, the forwarding, the sweep's four-cycle return, the credit loop
+and ``QUEUE_DEPTH`` 16 all stay. Its RTL is revision A's frozen RTL with
+revision B's patches applied to a copy and then the derivative's own two
+patches (rf64/patches): the body of the SRAM wrapper, whose ports stay, and
+the grant below. ``make lockstep-rf64`` runs the derivative's RTL against
+revision B's under every run of the bench and compares every output at
+every edge of both clocks.
+
+Register files of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 64-word macro is 8.36 x 28.0 um with 210 pins on M4 along its west
+edge. Like the 128-word macro it has a typical view only, whose read data
+is valid 218 ps after the read clock, 240 ps with the same 10% derate either
+way. It reads before it writes: a read on the edge of a write to the same
+word returns the old word. The bench's model of it is written from its
+Liberty pins and that behaviour.
+
+Row bit 6 picks the macro. Rows 0 to 63 lie in the low macro and rows 64 to
+127 in the high one, each at ``row[5:0]``. Each macro has a read and a
+write clock gate of its own, enabled by the bank's read or write enable
+together with the row bit, so one macro of a bank runs per access. A read
+and a write of one word at one edge meet in one macro, which returns the
+old word, as the forwarding assumes. The read data is the selected macro's
+``rdata_out``, chosen by a flop that takes the read row's bit 6 at the
+read edge and loads only when the bank reads, so the output holds between
+reads as one macro's does. The select flop is on a scan chain, and in
+shift both macros' gates open, as the 128-word macro's do.
+
+The select adds one 2:1 level between the macros' data pins and the
+operand select of stage M, and the RM loop itself is unchanged. In the
+routed partition the select's class keeps +78 ps of setup slack at SS and
+the RM loop +68 ps (run record Layout of the register-file derivative).
+
+Grant of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In revision A every lane's grant is the OR of the banks' pushes, and it
+loads the lane's head, skid entry and ``evt_ready`` in the same cycle. In a
+partition about 155 um tall, a grant formed from a distant queue's room
+would cross the partition twice in that cycle. The derivative keeps, beside
+the lane slices, a copy of every queue's occupancy count. A count rises by
+the lanes pushed into its queue and falls by one on the queue's pop, and it
+clears with the queue. The crossbar takes each queue's room from its copy,
+so the grant is formed where the lanes are, and only the pushes with their
+slots and each queue's pop cross the partition, each into a register. The
+round-robin order already lives in the crossbar beside the grant, one copy
+in revision A as here. No stage is added, and an assertion compares each
+copy's room with its queue's every cycle.
+
+Floorplan of the derivative's partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan script counts the area to fit as for revision A: 2,409.1 um2
+of cells, 218.6 um2 more when every flop becomes a scan flop, 86.7 um2 of
+spares and 3,745.3 um2 of register files, 6,459.7 um2 in all. At 52% this
+needs a core of 12,422.4 um2. The plan's 82 x 155 um shape, scaled to that
+area and rounded to rows and sites, gives a core of 81.054 x 153.360 um and
+a die of 83.214 x 155.520 um with the four-row margin.
+
+Two logic columns hold four banks each. Each is faced by a column of five
+register files and a column of three, every pin edge facing its logic
+column, so the west pair is mirrored and the two middle columns stand back
+to back. A bank's two macros share a column, except bank 2's and bank 6's,
+which face each other across their logic column at the south. The columns
+of three leave the middle of the north free, where the placer puts the lane
+slices, the crossbar and the count copies beside the lane pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - Column
+     - x (um)
+     - Orientation
+     - Register files from the south (bank.half)
+   * - West
+     - 1.134
+     - MY
+     - 2.0, 1.1, 1.0, 0.1, 0.0
+   * - Centre-west
+     - 33.210
+     - R0
+     - 2.1, 3.0, 3.1
+   * - Centre-east
+     - 41.742
+     - MY
+     - 6.1, 7.0, 7.1
+   * - East
+     - 73.710
+     - R0
+     - 6.0, 5.1, 5.0, 4.1, 4.0
+
+The five slots are spread evenly over the core's height, at y 1.104,
+32.400, 63.744, 95.040 and 126.384 um, 3.34 um apart. The logic columns
+are about 20.6 um wide between the keep-outs. The inner columns stand at
+least a site (0.172 um here) apart, since their blockages on M1 to M3 fill their whole
+outlines: in the first layout they stood 0.01 um apart and the router
+reported nine spacing violations between them. Each column places its pins
+where the router reaches them, as in revision A. Lane pins stay on the
+north edge in lane order and every other pin on the south edge, on M5, and
+the partition routes M1 to M6.
+
+Only the plan's arrangement was laid out. Its placed trial at SS, with scan
+flops, clock gates, derates and uncertainty, had +78.6 ps of setup slack on
+the lane heads' paths to the farthest queue with ideal clocks, so no other
+arrangement was tried. The plan's two alternatives were judged by their
+outlines alone: two columns of eight make a top of about two to one, and
+four columns of four a top about 970 um long, past the insertion cap.
+
+Top of the derivative
+~~~~~~~~~~~~~~~~~~~~~
+
+The section Floorplan holds unchanged. Revision A's top scripts read the
+partition's size from its abstract: one row of eight along the north edge,
+channels of 10.098 um that keep every partition on a whole M5 pitch, the
+strip of 18.900 um in the south, lanes on the north edge straight above
+their partition pins, the stream and frame controls on the south edge,
+AHB-Lite on the west and the clock at the southeast corner. The die is
+738.774 x 179.550 um, 4.11 to 1.
+
+The clock tree is revision A's: the trunk of BUFx12f buffers at most 110 um
+apart along the strip's middle on double-width M6 to the centre line, the
+binary partition tree under the partition row, and the strip's detour of
+four 100 um hops. The partitions' clock pins sit where A's do, about
+325 ps after the root at SS in the flow's own timing after the clock tree,
+and the taller partition's tree adds about 30 ps to A's.
+
+Power of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Sixteen register files at 3 mW put 48 mW of macro power in each partition
+against 24 mW in A. Revision A's partition had 0.17% of IR drop at
+32.5 mW, so at about 57 mW the same grid was estimated at 0.30%, half the
+0.6% share, and the derivative keeps A's partition grid, with the M5
+straps over each register file dropping onto its M4 supply stripes.
+Sign-off measured 0.19% at 57.0 mW on run 5 and 0.50% on run 6, whose
+worst drop is on VSS at x 52 um beside the centre-east column's pin edge,
+where clock buffers sit near rail pieces that the grid builder reports as
+reaching no strap via over two strap pitches. That stays under the 0.6%
+share, and the grid beside the inner columns' pin edges is the next thing
+to look at. For the top, A's 1.02% at 273 mW
+scaled to the block's 465 mW gives about 1.7% against the 2.4% share, so
+the top keeps A's grid as well. Sign-off measured 1.56% at 469 mW.
+
+Port budgets of the register-file derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's partition has constraints of its own
+(``flim_partition_rf64``), and its placement and repair constraints carry
+its sign-off budgets from the first layout on, with the shift mode's zero
+hold budget where that is harder. The layout started from revision A's
+derived budgets, and each layout of the top derived them again with
+``make port-budget-rf64``, term by term at SS and FF as for revision A.
+The top's arrivals at the partition's pins moved by up to 47 ps from one
+layout of the top to the next, because a new partition view moves the
+top's strip registers and with them the mean arrival that every budget
+counts from. Each group therefore takes the hardest figure that any layout
+derived, with 2 ps of margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 32
+
+   * - Ports
+     - Setup (-max)
+     - Hold (-min)
+     - Set by
+   * - ``evt_valid``, ``evt_data``
+     - 504 ps
+     - -53 ps
+     - The top's 385 ps port budget, its lane buffer and the spread of its
+       clock path, which is longer than revision A's
+   * - ``evt_ready``
+     - 531 ps
+     - 12 ps
+     - The top's 385 ps port budget and the load on our pin
+   * - ``swp_valid``, ``swp_addr``
+     - 455 ps
+     - -11 ps
+     - The strip's sweep registers and the channel wire
+   * - ``swp_rdata``, ``swp_rvalid``, ``swp_merge``, ``init_done``
+     - 626 ps
+     - -26 ps
+     - The strip's half registers
+   * - ``core_rst_n``
+     - 326 ps
+     - -2 ps
+     - The strip's reset synchronizer
+   * - ``scan_in``, ``scan_out``
+     - 480 ps
+     - 0 ps
+     - Half the cycle, since scan data moves only in shift mode
+
+The run record Layout of the register-file derivative gives each
+layout's derivation. Each input's figure is the harder of one taken from
+the arrivals at our pins and one taken from the top's slack through our
+timing view. On the lane inputs' hold the view reads up to 15 ps harder,
+for two reasons found on revision A's release data. The arrival figure
+misses the few picoseconds of wire from our clock pin to the first clock
+buffer inside, which the partition alone hides behind its clock driver
+model, and the view overstates the hold of some falling lane inputs by up
+to 8 ps. The first makes the arrival figure kind and the second makes the
+view's figure hard, so the harder of the two stays on the safe side. ``make check-port-budget-rf64`` fails where the
+partition's functional or placement constraints are kinder than the
+derivation from the current top, and its case, with the lanes back at
+415 ps and the sweep inputs at 300 ps, fails on both.
 
 Protocol models
 ---------------

@@ -44,3 +44,10 @@ dual-signoff-1,sign-off FAIL,0.014,0.000,0.011,0,0,3672.6,24452,0b91db7,30 items
 partition-signoff-budgets,sign-off PASS --record,0.019,0.000,0.008,0,0,2911.0,17682,69ec4fb,flim_partition and flim_partition_revb at the port budgets derived from A's B's and the dual's tops: setup +19.4 / +19.2 ps on the lane inputs at 510 ps; hold +7.8 / +7.9 ps; figures recorded
 dual-signoff-2,sign-off PASS --record,0.014,0.000,0.011,0,0,3672.6,24452,69ec4fb,flim_top_dual 30 passed after its figures were recorded; layout of dual-layout-3
 release-3.0,sign-off PASS --release,0.014,0.000,0.011,0,0,3672.6,24452,3c7848a,clean clone with make -j4 signoff SIGNOFF_FLAGS=--release in 10496 s; all seven configurations pass (dual 31 items); partitions A/B setup +19.4/+19.2 ps at the derived port budgets; own checks pass on every revision incl. the dual's floorplan check and case and the port budget check with its case; A B and grade final DEFs equal to release 2.1
+rf64-synth-partition,synthesis,-0.066,-8.556,,,,6070.9,17866,f9b68cd,register-file derivative's partition: 184 cells over revision A's 17682 for the selects and count copies; estimate with layout wires meets the clock by 22 ps
+rf64-place-trial,placement,0.079,0.000,,,,2851.9,20821,f9b68cd,placed trial of the derivative's partition at A's derived budgets: lane head to the farthest queue +78.6 ps and every class positive with ideal clocks
+rf64-layout-6-partition,final,0.017,0.000,0.008,,0,3087.4,23402,a346768,budgets the hardest of four derivations (lanes 504/-53 ps); die 83.214 x 155.520 um
+rf64-layout-6-top,final,0.015,0.000,0.012,,0,3768.3,25704,a346768,after the hold repair; die 738.774 x 179.550 um (4.11 to 1); insertion 590 ps at SS
+rf64-signoff-partition,sign-off PASS --record,0.019,0.000,0.008,0,0,3087.4,23402,0a8dec3,flim_partition_rf64 27 passed; IR 0.50% on VSS; mutants 29/30 and 20/20
+rf64-signoff-top,sign-off PASS --record,0.017,0.000,0.009,0,0,3768.3,25704,0a8dec3,flim_top_rf64 30 passed; IR 1.56%; power 469.1 mW; mutants 29/30 and 19/20
+ci-6522619,landing tests,,,,,,,,6522619,24 passed in 1357 s from a clean clone on a machine shared with two sign-off runs; the derivative's three steps 117 s

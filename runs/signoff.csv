@@ -50,6 +50,24 @@ flim_partition_revb,setup_slack_ns,0.019165
 flim_partition_revb,synth_cells,17682
 flim_partition_revb,timed_endpoints,16511
 flim_partition_revb,wire_length_um,120734
+flim_partition_rf64,bench_events_per_cycle,32
+flim_partition_rf64,bench_low_count_pixels,225
+flim_partition_rf64,bench_merges,64
+flim_partition_rf64,bench_pinned_events_per_cycle,3.9377
+flim_partition_rf64,bench_random_valid_pixels,253
+flim_partition_rf64,bench_readout_cycles,8192
+flim_partition_rf64,cell_area_um2,3087.43
+flim_partition_rf64,core_area_um2,12430.4
+flim_partition_rf64,die_area_um2,12941.4
+flim_partition_rf64,excepted_endpoints,0
+flim_partition_rf64,exceptions,2
+flim_partition_rf64,hold_slack_ns,0.008362
+flim_partition_rf64,period_ns,0.961538
+flim_partition_rf64,power_mw,57
+flim_partition_rf64,setup_slack_ns,0.018524
+flim_partition_rf64,synth_cells,18026
+flim_partition_rf64,timed_endpoints,18018
+flim_partition_rf64,wire_length_um,161389
 flim_top,bench_events_per_cycle,32
 flim_top,bench_pinned_events_per_cycle,3.9377
 flim_top,bench_readout_cycles,8192
@@ -123,3 +141,22 @@ flim_top_revb,setup_slack_ns,0.017374
 flim_top_revb,synth_cells,17788
 flim_top_revb,timed_endpoints,28484
 flim_top_revb,wire_length_um,230152
+flim_top_rf64,bench_events_per_cycle,32
+flim_top_rf64,bench_low_count_pixels,225
+flim_top_rf64,bench_merges,64
+flim_top_rf64,bench_pinned_events_per_cycle,3.9377
+flim_top_rf64,bench_random_valid_pixels,253
+flim_top_rf64,bench_readout_cycles,8192
+flim_top_rf64,cell_area_um2,3768.35
+flim_top_rf64,core_area_um2,130668
+flim_top_rf64,die_area_um2,132647
+flim_top_rf64,excepted_endpoints,1066
+flim_top_rf64,exceptions,12
+flim_top_rf64,hold_slack_ns,0.009108
+flim_top_rf64,max_delays_ns,10.9615
+flim_top_rf64,period_ns,0.961538
+flim_top_rf64,power_mw,469.133
+flim_top_rf64,setup_slack_ns,0.017302
+flim_top_rf64,synth_cells,18217
+flim_top_rf64,timed_endpoints,28496
+flim_top_rf64,wire_length_um,254416

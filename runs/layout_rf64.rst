@@ -1,0 +1,367 @@
+Layout of the register-file derivative
+======================================
+
+The register-file derivative builds each bank from two 64-word register
+files and lays out both of its levels afresh (specification, section
+Register-file derivative). Revision A's scripts took the SRAM columns, the
+partition's shape and the derivative's constraints as settings
+(``make layout-rf64``, settings in rf64/settings.mk and rf64/rf64.mk). Seven
+layouts led to the one that was signed off last. Each layout of the partition
+was followed by a layout of the top around it, since the top's floorplan
+reads the partition's views.
+
+First synthesis
+---------------
+
+The derivative's partition synthesized to 17,866 cells (2,999 registers)
+against revision A's 17,682, 184 more for the selects, their flops, the
+second clock gates and the count copies, with an estimated layout that
+met the clock by 22 ps. After placement with scan flops, spares and taps it
+held 20,821 cells, and the last signed-off layout (run 6) holds 23,402,
+against the specification's estimate of 22,000 for revision A's partition
+and the plan's 22,400 for this one (run 1 held 22,628). Revision B's
+partition holds 21,865.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Partition, final flow timing
+     - Top
+   * - 0
+     - The plan's columns, inner columns 0.01 um apart
+     - 9 routing violations between the inner columns
+     - not laid out
+   * - 1
+     - Inner columns a site apart; revision A's derived budgets
+     - setup +55.0 ps, hold +9.5 ps; sign-off misses shift hold by
+       0.02 ps on ``core_rst_n``
+     - setup +84.8 ps, hold +6.8 ps after the hold repair
+   * - 2
+     - The sweep and reset inputs take the shift mode's zero hold budget
+       in the placement constraints
+     - setup +64.1 ps, hold +9.4 ps; sign-off timing passes
+     - sign-off: lane inputs into the partitions miss hold by 18.5 ps at FF
+   * - 3
+     - Budgets of the first derivation (lanes 471 / -53 ps)
+     - setup +28.5 ps, hold +9.0 ps
+     - sign-off: lane setup -1.8 ps, slew 0.362 ns at three ``evt_ready``
+       loads in the strip
+   * - 4
+     - Hardest of the first two derivations, lanes 504 / -40 ps; 25 fF on
+       ``evt_ready`` for the driver
+     - setup +28.0 ps, hold +8.6 ps
+     - sign-off timing passes (setup +65.9 ps, hold +4.0 ps); its
+       derivation finds lanes hold and ``evt_ready`` setup kinder than
+       it needs
+   * - 5
+     - Hardest of the three derivations (lanes 504 / -53 ps, ``evt_ready``
+       531 / 26 ps)
+     - setup +24.7 ps, hold +8.6 ps; SIGNOFF PASS
+     - SIGNOFF PASS (setup +25.1 ps, hold +7.1 ps); its derivation finds
+       ``evt_ready`` hold, sweep setup and return hold kinder than it needs
+       by 2 to 14 ps
+   * - 6
+     - Hardest of the four derivations (``evt_ready`` 531 / 12 ps, sweep
+       455 / -11 ps, return 626 / -26 ps)
+     - setup +17.0 ps, hold +8.2 ps; sign-off below
+     - setup +14.8 ps, hold +11.8 ps after the hold repair; sign-off below
+
+Run 0: the inner columns
+------------------------
+
+The two middle columns stood back to back, the centre-west one starting
+from the centre line less its width rounded up to whole sites. Its width of
+8.36 um is not a whole number of sites (155 sites are 8.370 um), so the two
+columns stood 0.01 um apart, and since the register file's blockages on
+M1, M2 and M3 fill its whole outline, the router left one spacing violation
+on each of those layers at each of the three slots::
+
+    violation type: Metal Spacing
+        srcs: inst:g_bank\[3\].u_bank.u_sram.g_half\[0\].u_macro inst:g_bank\[7\].u_bank.u_sram.g_half\[0\].u_macro
+        bbox = (41.5700, 32.4000) - (41.5800, 60.4000) on Layer M1
+
+The centre-west column now starts one site farther west, and the inner
+columns stand at least a site apart (0.118 um in run 1). Revision A has
+no inner column.
+
+Run 1: a hold budget of the shift mode
+--------------------------------------
+
+The placement constraints first carried the functional budgets alone. The
+partition's sign-off found one hold miss in shift mode at FF, 0.02 ps on
+``core_rst_n`` into ``reset_q``, because shift mode gives every input 0 ps
+of hold while the functional budget of the reset is 37 ps. The placement
+constraints of the sweep and reset inputs now take the harder of the two.
+
+Runs 2 to 5: budgets derived from the top
+-----------------------------------------
+
+``make port-budget-rf64`` derived the partition's budgets from each
+layout of the top, term by term, with its timing-only sign-off run
+(run 2 onward). Each derivation moved, because a new partition view moves
+the top's placement and with it the strip's registers, whose mean arrival
+is the reference of every budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (setup / hold, ps)
+     - From top 2
+     - From top 3
+     - From top 4
+     - From top 5
+     - Run 6
+   * - Lanes
+     - 471 / -53
+     - 504 / -27
+     - 456 / -52
+     - 477 / -44
+     - 504 / -53
+   * - ``evt_ready``
+     - 472 / 32
+     - 517 / 26
+     - 531 / 36
+     - 477 / 12
+     - 531 / 12
+   * - Sweep inputs
+     - 362 / -11
+     - 446 / 18
+     - 364 / -1
+     - 455 / 4
+     - 455 / -11
+   * - Return outputs
+     - 577 / -10
+     - 626 / -24
+     - 619 / -15
+     - 595 / -26
+     - 626 / -26
+   * - Reset
+     - 270 / -2
+     - 326 / 20
+     - 243 / 2
+     - 317 / 11
+     - 326 / -2
+
+The top's need at the lane pins moved by up to 47 ps at setup (449.7 to
+496.5 ps) and 25 ps at hold. Taking one derivation at a time never held
+for the next layout, so from run 4 the partition takes the hardest figure
+of all of them, with 2 ps of margin, in both its placement and its
+sign-off constraints. The envelope still grew at runs 5 and 6, by 2 to
+14 ps on two or three groups, though both levels of each signed off. The lane inputs are the tightest: the window from -53 to
+504 ps costs the partition hold buffers that eat into the lane setup, and
+the partition closes both with about 25 ps of setup and 14 ps of hold to
+spare at the flow's final timing.
+
+Run 3 also showed three ``evt_ready`` loads in the strip at 0.362 ns of
+slew against 0.32 ns. Each ``evt_ready`` runs from the partition's north
+edge down the channel to the strip's event counter, about 155 um, on a net
+that the top keeps from repair, and the partition drives it with a BUFx2
+sized for its 5 fF load. The placement constraints now give these outputs
+25 fF, and sign-off ``electrical`` passes at the top.
+
+Placed trial and path classes
+-----------------------------
+
+The placed trial of run 2 (ideal clocks, estimated wires, scan flops, clock
+gates, derates and uncertainty) and the partition of run 6 at placement and
+after routing (``make classes-rf64-partition``, setup at SS and hold at FF
+against the functional constraints of each run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Run 2 placed
+     - Run 6 placed
+     - Run 6 routed, setup / hold
+   * - Lane head to the farthest queue
+     - +78.6 ps
+     - +122.7 ps
+     - +46.2 / +10.8 ps
+   * - Into the count copies (pushes and pops)
+     - +78.7 ps
+     - +77.6 ps
+     - +64.7 / +9.7 ps
+   * - Sweep command from the south edge to a bank's issue
+     - +157.7 ps
+     - +107.1 ps
+     - +130.0 / +21.2 ps
+   * - Returned word to the south edge
+     - +205.0 ps
+     - +128.8 ps
+     - +75.8 / +21.2 ps
+   * - Register-file data through the select to RM
+     - +126.2 ps
+     - +160.4 ps
+     - +78.0 / +18.4 ps
+   * - RM loop
+     - +124.2 ps
+     - +152.2 ps
+     - +68.5 / +10.2 ps
+   * - Lane inputs into the pins
+     - +125.2 ps
+     - +110.8 ps
+     - +8.8 / +19.7 ps
+
+No class came within 5% of the period at placement. After routing the lane
+inputs are the tightest class: the hold repair for their window of -53 to
+504 ps left 19.7 ps of hold and 8.8 ps of setup.
+
+The lane-input hold through the partition's view
+-------------------------------------------------
+
+Every derivation found the lane inputs' hold harder through the
+partition's timing view than from the arrivals at its pins, by up to
+16 ps, as for revision A. A flat top at FF with every partition's netlist
+and parasitics, on revision A's release data, split the gap over all 416
+lane pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - FF hold, ps
+     - Least
+     - Median
+     - Most
+   * - Arrival figure less the view's
+     - +4.8
+     - +7.7
+     - +14.8
+   * - Arrival figure less the flat top's
+     - +4.7
+     - +7.2
+     - +7.9
+   * - Flat top's figure less the view's
+     - 0.0
+     - +0.4
+     - +7.7
+
+The arrival figure takes the partition's clock at the input of its first
+clock buffer. In the partition alone the clock port's driver model hides
+the wire from the pin to that buffer (0.00 ps), while in the top it is a
+real net of 5.1 ps with a slower edge, 7.3 ps in all at ``evt_data[28]``.
+The view, as a flat top does, counts it. Separately, the view's hold on
+eleven of 52 falling lane inputs is larger than a timing of the same
+netlist gives, by up to 7.6 ps at FF, growing with the path's delay; its
+rising inputs agree within 0.74 ps. Double-counted hold uncertainty, CRPR
+on the partition's clock, input slew, the corner of the view and the
+reference register were each ruled out by their numbers. The derivation
+keeps the harder of the two figures.
+
+Mutants of the wrapper
+----------------------
+
+``make bench-rf64-mutants`` catches the four mutants of the register-file
+wrapper and the grant: the select taken from the unregistered address and
+an inverted select (the ``ahb`` run's case at rows 63 and 64), a write
+enable to the wrong register file (the ``frames`` run's case of one word
+read and written at one edge) and a count copy that misses a pop (the
+``queues`` run, ``evt_ready 0, expected 1``). ``make lockstep-rf64``
+passes 12 of 12 runs, and its case, the drifting count, fails on
+``evt_ready`` with 5,071 differences.
+
+Sign-off's own mutant check left two wrapper mutants that no port shows,
+one in the partition's run (a write clock gate on an inverted clock: the
+register file writes half a cycle early, and the one read that could see
+it is forwarded) and one in the top's (the read select loads in every
+cycle: the read data changes between reads, which the pipeline never
+uses). A bench monitor bound into every register file and every wrapper
+caught both, but sign-off's design check refused it, because the bind
+statements reach inside the design, which the portable bench forms
+exclude. The monitor was withdrawn, and both stand as listed misses in
+rf64/bench.mk with their patches under tests/cases/rf64.
+
+Sign-off of run 6
+-----------------
+
+Both levels signed off at commit 0a8dec3 with the derivative's bench
+(``signoff run ... --record``, not ``--release``), the partition first:
+
+::
+
+    SIGNOFF PASS flim_partition_rf64: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    PASS  slack        36 of 36 items passed
+    PASS  mutants      2 of 2 items passed
+            note: survivor 6 (all): ... g_bank[0].u_bank.u_sram.g_half[0].u_read_gate.clk inverted at pin CLK of g_bank[5].u_bank.u_sram.g_half[1].u_write_gate.u_icg
+    PASS  ir           2 of 2 items passed
+    SIGNOFF PASS flim_top_rf64: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - Setup at SS
+     - +18.5 ps, ``evt_valid[1]`` into ``g_lane[1].u_slice.head_entry[2]``
+     - +17.3 ps
+   * - Hold at FF
+     - +8.4 ps, ``g_lane[1].u_slice.skid_bank[5]`` into
+       ``g_lane[0].u_slice.head_bank[5]``
+     - +9.1 ps
+   * - Shift setup / hold
+     - +6.24 ns / +8.4 ps
+     - +6.02 ns / +9.1 ps
+   * - IR drop
+     - 0.50% on VSS, 0.18% on VDD
+     - 1.56% on VDD, 1.46% on VSS (at the bumps)
+   * - Power, bench workload at TT
+     - 57.0 mW (48.0 mW in the register files)
+     - 469.1 mW, each partition at its own run's 57.0 mW
+   * - Cells
+     - 23,402 placed (18,026 synthesized)
+     - 25,704 placed
+   * - Mutants
+     - 29 of 30 and 20 of 20
+     - 29 of 30 and 19 of 20 (the clear-address bit; the read select loading in every cycle)
+
+``make checks-rf64`` on the same layout: flat timing across the hierarchy
+setup +15.6 ps, hold +8.2 ps, lane-input hold +48.8 ps; insertion 590 ps at
+SS and 391 ps at FF, skew across the partitions 12.8 and 10.5 ps; SLVT
+1.56% of 213,048 cells; every scan chain shifts (8 in the partition, 16 at
+the top); control outputs known after reset in the RTL and the netlist.
+``make check-targets-rf64`` passes 10 of 10 partition checks and 11 of 11
+top checks, and its three cases fail on exactly what they move. Both final
+netlists are proved equal to the derivative's RTL (``make
+equivalence-final-rf64``), the hand-off views load in 12 fresh timing
+sessions with no warning, and the pin and spare tables are committed
+under doc/generated.
+
+The insertion's latest registers are the north port band's spare flops,
+590.4 ps at SS, 4.6 ps under the cap; the partitions' latest is 586.9 ps.
+The partition's IR drop rose from 0.19% in run 5 to 0.50% in run 6 with
+the same grid. Its worst point is on VSS at x 52 um, beside the
+centre-east column's pin edge, where clock buffers sit near rail pieces
+that the grid builder reports as reaching no strap via over two strap
+pitches.
+
+The derivation from run 6's top (``make check-port-budget-rf64``) gave
+lanes 484 / -38, ``evt_ready`` 462 / 10, sweep 469 / 13, return 613 / -23
+and reset 309 / 19 ps. Two groups are again kinder than this top needs::
+
+    FAIL ready hold: -min 12 is kinder than 10 derived from rf64 (u_part7/evt_ready[3])
+    FAIL sweep setup: -max 455 is kinder than 469 derived from rf64 (u_part7/swp_valid)
+    FAIL port budgets kinder than a top needs
+
+So the check, and make signoff with it, fails until a seventh layout takes
+the new envelope (``evt_ready`` hold 10 ps, sweep setup 469 ps). The
+envelope's growth has slowed (2 and 14 ps here against 13 to 84 ps from
+run 3 to run 4), but it has not converged.
+
+Landing tests
+-------------
+
+From a clean clone of 6522619 with an empty HOME, ``.ci/run`` passed 24 of
+24 steps in 1,357 s, while two sign-off runs shared the machine. The
+derivative's steps took 97 s (its partition's early sign-off), 7 s and
+13 s (its floorplan check and cases); the top's bench alone took 125 s,
+where its coverage and mutant checks had added about 200 s on an idle
+machine before. The same steps with the derivative's top early sign-off
+in them took 1,281 s (a346768, also on a shared machine), 193 s of it for
+that step, which is why the landing tests now stop at the partition. An
+idle run was not recorded this time.

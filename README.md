@@ -21,6 +21,15 @@ and scan pins on its east edge.
 
 ![Routed dual-edge top: two rows of four partitions with the strip between them](doc/images/flim_top_dual_routed.png)
 
+A second derivative, `flim_partition_rf64` and `flim_top_rf64`, carries
+revision B's function for a chip whose memory library offers register
+files of at most 64 words: each bank's 128 words are two
+`fakeregfile_64x64` macros, 16 in a partition, in two logic columns faced
+by columns of five and three register files, and eight of these taller
+partitions make a top of 738.774 x 179.550 um on revision A's floorplan.
+
+![Routed top of the register-file derivative](doc/images/flim_top_rf64_routed.png)
+
 The design is described in the Lamoille-FLIM specification, its ports and
 registers in the Lamoille-FLIM interface, integration in the Lamoille-FLIM
 integration notes and the review of the plan in the Lamoille-FLIM design
@@ -51,6 +60,17 @@ and the grade (every final DEF equals release 2.1's) and adds:
   configurations are signed off at them, and `make check-port-budget-revb`
   holds the constraints to the derivations (run record Port budgets
   derived from the tops).
+
+Since release 3.0, the register-file derivative has landed and is signed
+off level by level (SIGNOFF PASS without `--release` on
+`flim_partition_rf64` and `flim_top_rf64`, run record Layout of the
+register-file derivative), with every own check of revision A's levels and
+its own lockstep, bench and mutant checks; its figures are in the last
+table below. Release 4.0, the one run that signs off all nine
+configurations from a clean clone, has not been run yet. Revisions A and
+B, the grade and the dual keep their release 3.0 layouts: every final DEF
+was rebuilt byte for byte after the partition scripts took their SRAM
+columns as settings.
 
 Release 2.1 (commit 93fa013) covered every push during a pop in the bench,
 derived the grade partition's lane budget from its top and ran the grade in
@@ -124,6 +144,23 @@ Closed:
   479/11 ps from the dual, sweep 407/31, return 523/-35, reset 311/37).
   Revisions A and B no longer keep the 415 ps lane budget, and
   `evt_ready` and the strip ports are no longer split by rule.
+* The register-file derivative: each bank on two 64-word register files
+  with a registered read select and gates of their own, every lane's grant
+  formed beside the lane slices from copies of the queues' counts (design
+  review DR-27), revision B cycle for cycle at every port of both levels
+  under every bench run (`make lockstep-rf64`). Both levels laid out
+  afresh by revision A's scripts, the partition in two logic columns faced
+  by columns of five and three register files, the top at 4.11 to 1 on
+  A's floorplan, and signed off with every own check of revision A's
+  levels (table below).
+* The lane-input hold gap between a partition's view and the arrivals at
+  its pins, open since release 3.0: two causes, measured on revision A's
+  release data. The arrival figure leaves out the wire from the
+  partition's clock pin to its first clock buffer (6 to 8 ps, hidden in
+  the partition alone by its clock driver model), and the view overstates
+  the hold of some falling lane inputs by up to 8 ps. The derivation keeps
+  the harder of the two figures (specification, section Port budgets of
+  the register-file derivative).
 
 Open:
 
@@ -137,12 +174,48 @@ Open:
   derived at any level.
 * Each input budget is the harder of two derivations, one from the
   arrivals and one from the top's slack through the partition's view. On
-  the lane inputs the view's hold reads 15 ps harder than the arrivals,
-  which sets the -11 ps hold budget, and the cause was not found (run
-  record Port budgets derived from the tops).
-* The landing tests take 1,183 s (6623e44, idle machine), 17 s under the
-  20-minute aim, so the next step added to them must come with a cut
-  elsewhere.
+  the lane inputs' hold neither is exact: the arrival figure misses the
+  partition's clock entry wire and the view overstates some falling
+  inputs, so the budget is up to about 7 ps harder than a flat top needs.
+  Neither cause is corrected in the derivation.
+* The landing tests took 1,357 s from a clean clone of 6522619 with an
+  empty HOME, 24 passed, on a machine that ran two sign-off runs at the
+  same time, so the 20-minute aim was not shown this time. The
+  derivative's three steps took 117 s there, and the top's coverage and
+  mutant checks, about 200 s on an idle machine, left the landing tests
+  for the whole sign-off runs (design review DR-28); an idle run from a
+  clean clone is still to be recorded.
+* Release 4.0 has not been run: the nine configurations have each been
+  signed off, the derivative's in runs of its own, but not together from
+  a clean clone. The derivative's outline goals join its locked limits
+  after that release.
+* The derivative's partition budgets are an envelope of every derivation
+  so far, because each new partition view moved the top's arrivals at the
+  partition pins by up to 47 ps. The derivation from the signed-off top
+  (run 6) still finds two groups kinder than it needs, `evt_ready` hold
+  (12 ps against 10 ps) and the sweep inputs' setup (455 ps against
+  469 ps), so `make check-port-budget-rf64`, and with it `make signoff`,
+  fails until the next layout takes them. Both levels of run 6 sign off
+  at their own budgets.
+* The derivative's insertion delay is 590 ps at SS against the 595 ps
+  cap (skew 12.8 ps), 5 ps of margin: the latest registers are the port
+  band's spare flops at the end of the strip's detour, and the partitions'
+  own tree is 29 ps longer than revision A's. The plan's estimate was
+  573 ps. No trunk change was tried.
+* The derivative's clock tree was judged before routing by the flow's own
+  timing after the tree (partition clock pins about 325 ps at SS, as in
+  revision A, and the partition's own tree 29 ps longer), not by
+  `make check-clock-insertion`, which runs on the routed top. The flat
+  check needs a top SPEF, and the placement-estimated SPEF that the place
+  and route tool writes gives the double-width trunk the thin-metal wire
+  resistance, 809 ps against 551 ps routed.
+* The derivative's mutants: sign-off's mutant check left one wrapper
+  mutant in the partition (a write clock gate on an inverted clock) and
+  one in the top (the read select loading in every cycle), both invisible
+  at every port. A bench monitor caught both, but sign-off's design check
+  refuses a bench that reaches inside the design, so they stand as listed
+  misses (run record Layout of the register-file derivative). The top's
+  clear-address survivor stands as in every top.
 * The lockstep compares the two runs from a random start state only once
   their unreset stream FIFO entries have been overwritten by the first
   frame (after about 600 ns).
@@ -261,6 +334,49 @@ is revision B's, with the figures of the table above.
 | Scan chains | 16 at the top, 8 in each partition | every chain shifts | `make checks-dual` |
 | Ports against revision B's top | unchanged | 0 changes | sign-off `frozen` |
 
+### The register-file derivative
+
+Every figure comes from the sign-off runs and own checks of the signed-off
+layout at commit 0a8dec3 (run record Layout of the register-file
+derivative), not from a release run. The partition's figures count one
+partition; the top's count the top with its eight partitions through their
+views, and flat where the source says so.
+
+| Target | Limit | Partition | Top | Source |
+|---|---|---|---|---|
+| Outline and aspect | top about four to one | 83.214 x 155.520 um (0.535) | 738.774 x 179.550 um, 4.11 to 1 | `make check-targets-rf64` |
+| Core clock, setup at SS | 1.04 GHz (0.961538 ns) | +18.5 ps, `evt_valid[1]` into `g_lane[1].u_slice.head_entry[2]` | +17.3 ps | sign-off `slack` |
+| Hold at SS and FF | 0 ps | +20.3 ps (SS), +8.4 ps (FF) | +24.5 ps (SS), +9.1 ps (FF) | sign-off `slack` |
+| Shift mode, setup / hold | 100 MHz | +6.24 ns / +8.4 ps | +6.02 ns / +9.1 ps | sign-off `slack` |
+| Port budgets | lanes 385 ps, stream 480 ps, frame 430 ps, AHB 1.8 ns | the hardest of five derivations from its own top: lanes 504 / -53, `evt_ready` 531 / 12, sweep 455 / -11, return 626 / -26, reset 326 / -2 ps (setup / hold); scan data 480 / 0 ps. The sixth, from this top, asks `evt_ready` hold 10 ps and sweep setup 469 ps (open) | as specified | sign-off `sdc`, `make check-port-budget-rf64` |
+| Core insertion delay | 595 ps | 182 ps (own tree, mean) | 590 ps at SS (the north port band's spare flops), 391 ps at FF | sign-off `clocks`, `make checks-rf64` |
+| Skew across partitions | 100 ps | n/a | 12.8 ps at SS, 10.5 ps at FF | `make checks-rf64` |
+| Flat timing across the hierarchy | 0 ps | n/a | setup +15.6 ps, hold +8.2 ps, lane-input hold +48.8 ps | `make checks-rf64` |
+| SLVT share, all levels | 25% | 1.09% | 1.56% over 213,048 cells | `make checks-rf64` |
+| Static IR drop | 0.6% + 2.4% | 0.50% (VSS; VDD 0.18%) | 1.56% (at the bumps) | sign-off `ir` |
+| Spare cells, share | 3% of cell area | placed 3.36% (flow summary) and 3.36% (floorplan check); final 3.10% | placed 4.17% and 4.17%; final 3.85% | flow summaries, `make check-targets-rf64` |
+| Spare reach | 20 um | farthest cell 11.9 um | farthest cell 16.7 um | `make check-targets-rf64` |
+| Partition utilization | 52% | 53.35% placed | n/a | `make check-targets-rf64` |
+| Channels | 12 um | n/a | 10.098 um, lined up | `make check-targets-rf64` |
+| Cells (estimate) | 22,000 and 16,000 | 23,402 (first synthesis 17,866) | 25,704 | sign-off `placement` |
+| Power, bench workload at TT | 3 mW a register file | 57.0 mW, 48.0 mW of it in the register files | 469.1 mW | sign-off `power` |
+| Throughput, readout | 32 events per cycle, 8,192 cycles | 32.0, 8,192 | the same runs | sign-off `bench` |
+| Revision B's directed cases and the register files' | pass | 64 merges; 225 pixels under 16 counts, 253 valid; rows 63 and 64 and one word read and written at one edge, in both register files of every bank | the same runs | sign-off `bench`, `make bench-rf64` |
+| Revision B at the ports | cycle for cycle | n/a | 12 of 12 bench runs, no difference | `make lockstep-rf64` |
+| Function checks | pass | bench 12 runs, coverage 100%, mutants 29/30 and 20/20 (survivor: an inverted write clock, a listed miss); `make bench-rf64-mutants` 4 of 4 | bench 12 runs, coverage 100%, mutants 29/30 and 19/20 (survivors: the clear-address bit as in every top, and the read select loading in every cycle, a listed miss) | sign-off `bench`, `coverage`, `mutants`; `make bench-rf64-mutants` |
+| Equivalence with the derivative's RTL | proved | final netlist equal | final netlist equal, partitions as black boxes | sign-off `equiv`, `rtl`, `make equivalence-final-rf64` |
+| Floorplan and scan targets | aspect, columns, rows, pins, channels, layers, keep-outs, chains, spares | 10 of 10 | 11 of 11 | `make check-targets-rf64` with three cases |
+| Scan chains | 8 and 16, every chain shifts | 8 chains of 386 or 387 | 16 chains | `make checks-rf64` |
+| Ports against revision B's top | unchanged | n/a | 0 changes | sign-off `frozen` |
+
+The spare share is the spare cells' area over the area of every other
+standard cell but the tap cells. The flow summary counts it on each
+stage's database, so it falls as the clock tree, repair and the top's hold
+fix add cells after placement. The floorplan check counts the same ratio
+on the placed DEF and gives the placed summary's figure. Revision A's top
+has 4.09% placed (both ways) and 3.76% in its final database, the figure
+in its table above (specification, section Scan and spares).
+
 ## Building and testing
 
 The tools that the build needs are the ASAP7 platform of
@@ -273,9 +389,9 @@ verdict `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing tests that `.ci/run` calls: design, bench, coverage and mutant checks of both levels, the partition's flow through global placement with its placed checks and equivalence with the RTL, early sign-off of both levels, the floorplan and scan target checks, the reference model's tests, and for the 1.12 GHz grade the partition through placement with its placed checks and equivalence, the early sign-off of both levels and the path-class report's case, and the queue reach proof with its case, and for the dual-edge top its early sign-off on its placed database and its floorplan and scan target check with its case (21 steps, 1,183 s from a clean clone at 6623e44 on an otherwise idle machine, 130 s of it for the dual's three steps) |
-| `make all` | every result from committed files: both levels of both revisions to GDS, the pictures and the hand-off views |
-| `make signoff` | both levels of revisions A and B, the dual-edge top and both levels of the 1.12 GHz grade through the sign-off command, one at a time, and the project's own checks on every revision (flat timing, clock insertion and skew, SLVT share, scan shift, reset of control outputs, equivalence of the final netlists, revision B's routing, base-layer, proof and bench checks, the dual's floorplan and scan targets, tables and hand-off views, and the grade's floorplan and scan targets, tables, stream-stage case, lockstep with revision B, push-during-pop cases and lane budget check, each with its case), then the shared partition's port budget check against the three tops that place it, with its case; `SIGNOFF_FLAGS=--release` makes it the release run |
+| `make test` | the landing tests that `.ci/run` calls: design, bench, coverage and mutant checks of the partition and the top's bench, the partition's flow through global placement with its placed checks and equivalence with the RTL, early sign-off of both levels, the floorplan and scan target checks, the reference model's tests, and for the 1.12 GHz grade the partition through placement with its placed checks and equivalence, the early sign-off of both levels and the path-class report's case, and the queue reach proof with its case, for the dual-edge top its early sign-off on its placed database and its floorplan and scan target check with its case, and for the register-file derivative its partition's early sign-off and floorplan check with its cases (24 steps; 1,357 s from a clean clone at 6522619 on a machine shared with two sign-off runs, 117 s of it for the derivative's three steps; each step prints its time) |
+| `make all` | every result from committed files: every level of both revisions, the dual-edge top and the register-file derivative to GDS, the pictures and the hand-off views |
+| `make signoff` | both levels of revisions A and B, the dual-edge top and both levels of the 1.12 GHz grade and of the register-file derivative through the sign-off command, one at a time, and the project's own checks on every revision (flat timing, clock insertion and skew, SLVT share, scan shift, reset of control outputs, equivalence of the final netlists, revision B's routing, base-layer, proof and bench checks, the dual's floorplan and scan targets, tables and hand-off views, and the grade's floorplan and scan targets, tables, stream-stage case, lockstep with revision B, push-during-pop cases and lane budget check, each with its case), then the shared partition's port budget check against the three tops that place it, with its case, and every own check of the register-file derivative; `SIGNOFF_FLAGS=--release` makes it the release run |
 | `make layout-fast`, `make signoff-fast`, `make checks-fast-all`, `make classes-fast` | the grade's layout to GDS; its sign-off followed by its own checks; its own checks alone; the worst slack of each path class at placement and on the routed levels |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and plain SDC of each mode and corner of each level and revision under `build/handoff`, each folder with a manifest of sizes and SHA-256; then reads every SDC in a fresh timing session (`check-handoff-constraints`) and its must-fail case |
 | `make spare-map`, `make pin-order` | the spare map and pin order tables in doc/generated, from the final databases |
@@ -285,6 +401,10 @@ verdict `SIGNOFF PASS` counts as signed off.
 | `make port-budget-a`, `-revb`, `-dual`, `make check-port-budget-revb` | the shared partition's port budgets derived from each top that places it, from the sign-off runs; the check that its constraints are no kinder than any of them, and its case (`check-port-budget-case`) |
 | `make lane-budget-fast`, `make check-lane-budget-fast` | the grade partition's lane input budget derived from its top; the check that its constraints are not kinder |
 | `make lockstep-fast`, `make lockstep-fast-case` | the grade's RTL against revision B's under every run of the grade's bench; its must-fail cases |
+| `make layout-rf64`, `make signoff-rf64`, `make checks-rf64-all` | the register-file derivative's two levels to GDS; their sign-off, partition first; every own check of the derivative (flat timing, insertion and skew, SLVT, scan, reset, equivalence of both levels, floorplan targets with cases, tables, hand-off, bench, mutants, lockstep, port budgets) |
+| `make bench-rf64`, `make bench-rf64-mutants`, `make lockstep-rf64` | the derivative's bench runs with its directed cases; its four mutants, each of which must be caught (two more stand as listed misses); its RTL against revision B's under every bench run, with `lockstep-rf64-case` |
+| `make port-budget-rf64`, `make check-port-budget-rf64` | the derivative's partition budgets derived from its own top; the check that both its constraint files are no kinder, with `check-port-budget-rf64-case` |
+| `make classes-rf64-partition` | the worst slack of each path class of the derivative's partition, placed and routed |
 | `make model` | the protocol models (outside CI) |
 
 `build/` may be a link to a folder on a larger disk. Every stage is redone
