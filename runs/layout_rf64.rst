@@ -356,12 +356,12 @@ run 3 to run 4), but it has not converged.
 Landing tests
 -------------
 
-From a clean clone of 6522619 with an empty HOME, ``.ci/run`` passed 24 of
-24 steps in 1,357 s, while two sign-off runs shared the machine. The
-derivative's steps took 97 s (its partition's early sign-off), 7 s and
-13 s (its floorplan check and cases); the top's bench alone took 125 s,
-where its coverage and mutant checks had added about 200 s on an idle
-machine before. The same steps with the derivative's top early sign-off
-in them took 1,281 s (a346768, also on a shared machine), 193 s of it for
-that step, which is why the landing tests now stop at the partition. An
-idle run was not recorded this time.
+From a clean clone of 08123fe with an empty HOME on an otherwise idle
+machine, ``.ci/run`` passed 24 of 24 steps in 1,131 s, against 1,183 s
+before the derivative. The derivative's steps took 93 s (its partition's
+early sign-off), 6 s and 11 s (its floorplan check and cases); the top's
+bench alone took 108 s, where its coverage and mutant checks had added
+about 200 s. Earlier runs on a machine shared with sign-off runs took
+1,281 s (a346768, with the derivative's top early sign-off in them, 193 s
+for that step, which is why the landing tests now stop at the partition)
+and 1,357 s (6522619).

@@ -51,3 +51,4 @@ rf64-layout-6-top,final,0.015,0.000,0.012,,0,3768.3,25704,a346768,after the hold
 rf64-signoff-partition,sign-off PASS --record,0.019,0.000,0.008,0,0,3087.4,23402,0a8dec3,flim_partition_rf64 27 passed; IR 0.50% on VSS; mutants 29/30 and 20/20
 rf64-signoff-top,sign-off PASS --record,0.017,0.000,0.009,0,0,3768.3,25704,0a8dec3,flim_top_rf64 30 passed; IR 1.56%; power 469.1 mW; mutants 29/30 and 19/20
 ci-6522619,landing tests,,,,,,,,6522619,24 passed in 1357 s from a clean clone on a machine shared with two sign-off runs; the derivative's three steps 117 s
+ci-08123fe,landing tests,,,,,,,,08123fe,24 passed in 1131 s from a clean clone with empty HOME on an idle machine; the derivative's three steps 110 s

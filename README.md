@@ -178,13 +178,11 @@ Open:
   partition's clock entry wire and the view overstates some falling
   inputs, so the budget is up to about 7 ps harder than a flat top needs.
   Neither cause is corrected in the derivation.
-* The landing tests took 1,357 s from a clean clone of 6522619 with an
-  empty HOME, 24 passed, on a machine that ran two sign-off runs at the
-  same time, so the 20-minute aim was not shown this time. The
-  derivative's three steps took 117 s there, and the top's coverage and
-  mutant checks, about 200 s on an idle machine, left the landing tests
-  for the whole sign-off runs (design review DR-28); an idle run from a
-  clean clone is still to be recorded.
+* The landing tests take 1,131 s from a clean clone of 08123fe on an idle
+  machine (24 passed), 69 s under the 20-minute aim. The derivative's
+  three steps took 110 s, and the top's coverage and mutant checks, about
+  200 s, left the landing tests for the whole sign-off runs (design review
+  DR-28), so the next step added must again come with a cut elsewhere.
 * Release 4.0 has not been run: the nine configurations have each been
   signed off, the derivative's in runs of its own, but not together from
   a clean clone. The derivative's outline goals join its locked limits
@@ -389,7 +387,7 @@ verdict `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing tests that `.ci/run` calls: design, bench, coverage and mutant checks of the partition and the top's bench, the partition's flow through global placement with its placed checks and equivalence with the RTL, early sign-off of both levels, the floorplan and scan target checks, the reference model's tests, and for the 1.12 GHz grade the partition through placement with its placed checks and equivalence, the early sign-off of both levels and the path-class report's case, and the queue reach proof with its case, for the dual-edge top its early sign-off on its placed database and its floorplan and scan target check with its case, and for the register-file derivative its partition's early sign-off and floorplan check with its cases (24 steps; 1,357 s from a clean clone at 6522619 on a machine shared with two sign-off runs, 117 s of it for the derivative's three steps; each step prints its time) |
+| `make test` | the landing tests that `.ci/run` calls: design, bench, coverage and mutant checks of the partition and the top's bench, the partition's flow through global placement with its placed checks and equivalence with the RTL, early sign-off of both levels, the floorplan and scan target checks, the reference model's tests, and for the 1.12 GHz grade the partition through placement with its placed checks and equivalence, the early sign-off of both levels and the path-class report's case, and the queue reach proof with its case, for the dual-edge top its early sign-off on its placed database and its floorplan and scan target check with its case, and for the register-file derivative its partition's early sign-off and floorplan check with its cases (24 steps; 1,131 s from a clean clone at 08123fe on an idle machine, 110 s of it for the derivative's three steps; each step prints its time) |
 | `make all` | every result from committed files: every level of both revisions, the dual-edge top and the register-file derivative to GDS, the pictures and the hand-off views |
 | `make signoff` | both levels of revisions A and B, the dual-edge top and both levels of the 1.12 GHz grade and of the register-file derivative through the sign-off command, one at a time, and the project's own checks on every revision (flat timing, clock insertion and skew, SLVT share, scan shift, reset of control outputs, equivalence of the final netlists, revision B's routing, base-layer, proof and bench checks, the dual's floorplan and scan targets, tables and hand-off views, and the grade's floorplan and scan targets, tables, stream-stage case, lockstep with revision B, push-during-pop cases and lane budget check, each with its case), then the shared partition's port budget check against the three tops that place it, with its case, and every own check of the register-file derivative; `SIGNOFF_FLAGS=--release` makes it the release run |
 | `make layout-fast`, `make signoff-fast`, `make checks-fast-all`, `make classes-fast` | the grade's layout to GDS; its sign-off followed by its own checks; its own checks alone; the worst slack of each path class at placement and on the routed levels |
