@@ -29,7 +29,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 # and the specification, section Port budgets of the register-file
 # derivative). The top's arrivals at our pins moved by up to 47 ps from one
 # layout of the top to the next, so one layout's figures would not hold for
-# the next. The placement and repair constraints carry the same figures.
+# the next. The sweep inputs' setup and evt_ready's hold were the two that
+# the sixth top still found kinder (469 and 10 ps); they take another 11 and
+# 10 ps beyond it, which their classes' slack affords. The placement and repair constraints carry the same figures.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
@@ -39,13 +41,13 @@ set lane_outputs [get_ports evt_ready*]
 set_input_delay {*}$core -max 504 $lane_inputs
 set_input_delay {*}$core -min -53 $lane_inputs
 set_output_delay {*}$core -max 531 $lane_outputs
-set_output_delay {*}$core -min 12 $lane_outputs
+set_output_delay {*}$core -min 0 $lane_outputs
 
 # Sweep and reset, south edge
 set sweep_inputs [get_ports {swp_valid swp_addr*}]
 set return_outputs [get_ports {swp_rdata* swp_rvalid swp_merge init_done}]
 set reset_input [get_ports core_rst_n]
-set_input_delay {*}$core -max 455 $sweep_inputs
+set_input_delay {*}$core -max 480 $sweep_inputs
 set_input_delay {*}$core -min -11 $sweep_inputs
 set_output_delay {*}$core -max 626 $return_outputs
 set_output_delay {*}$core -min -26 $return_outputs
