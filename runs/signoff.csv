@@ -56,18 +56,18 @@ flim_partition_rf64,bench_merges,64
 flim_partition_rf64,bench_pinned_events_per_cycle,3.9377
 flim_partition_rf64,bench_random_valid_pixels,253
 flim_partition_rf64,bench_readout_cycles,8192
-flim_partition_rf64,cell_area_um2,3087.43
-flim_partition_rf64,core_area_um2,12430.4
-flim_partition_rf64,die_area_um2,12941.4
+flim_partition_rf64,cell_area_um2,3102.14
+flim_partition_rf64,core_area_um2,12422.2
+flim_partition_rf64,die_area_um2,12933
 flim_partition_rf64,excepted_endpoints,0
 flim_partition_rf64,exceptions,2
-flim_partition_rf64,hold_slack_ns,0.008362
+flim_partition_rf64,hold_slack_ns,0.008434
 flim_partition_rf64,period_ns,0.961538
-flim_partition_rf64,power_mw,57
-flim_partition_rf64,setup_slack_ns,0.018524
-flim_partition_rf64,synth_cells,18026
+flim_partition_rf64,power_mw,57.1194
+flim_partition_rf64,setup_slack_ns,0.031264
+flim_partition_rf64,synth_cells,17912
 flim_partition_rf64,timed_endpoints,18018
-flim_partition_rf64,wire_length_um,161389
+flim_partition_rf64,wire_length_um,162148
 flim_top,bench_events_per_cycle,32
 flim_top,bench_pinned_events_per_cycle,3.9377
 flim_top,bench_readout_cycles,8192
@@ -147,16 +147,16 @@ flim_top_rf64,bench_merges,64
 flim_top_rf64,bench_pinned_events_per_cycle,3.9377
 flim_top_rf64,bench_random_valid_pixels,253
 flim_top_rf64,bench_readout_cycles,8192
-flim_top_rf64,cell_area_um2,3768.35
-flim_top_rf64,core_area_um2,130668
-flim_top_rf64,die_area_um2,132647
+flim_top_rf64,cell_area_um2,3720.96
+flim_top_rf64,core_area_um2,130658
+flim_top_rf64,die_area_um2,132637
 flim_top_rf64,excepted_endpoints,1066
 flim_top_rf64,exceptions,12
-flim_top_rf64,hold_slack_ns,0.009108
+flim_top_rf64,hold_slack_ns,0.007204
 flim_top_rf64,max_delays_ns,10.9615
 flim_top_rf64,period_ns,0.961538
-flim_top_rf64,power_mw,469.133
-flim_top_rf64,setup_slack_ns,0.017302
-flim_top_rf64,synth_cells,18217
-flim_top_rf64,timed_endpoints,28496
-flim_top_rf64,wire_length_um,254416
+flim_top_rf64,power_mw,469.948
+flim_top_rf64,setup_slack_ns,0.008281
+flim_top_rf64,synth_cells,17718
+flim_top_rf64,timed_endpoints,28490
+flim_top_rf64,wire_length_um,246029
