@@ -41,6 +41,11 @@ define run_simulation
 	  && ! grep -q 'FAIL' $(CHECKS_BUILD)/$(1)/run.log
 endef
 
+# Clock periods of the two benches, for register-file models that check the
+# phase of their clock edges against +period_ns
+SCAN_SHIFT_PERIOD_NS := 10.0
+RESET_CORE_PERIOD_NS := 0.961538
+
 # Scan shift
 # scan_shift.py turns the flow's chain lists into one line a chain, after
 # holding them to the netlist's scan flops. The top's chains 0 to 7 run
@@ -52,7 +57,7 @@ checks-scan-shift-flim_partition: $(SCAN_PARTITION_NETLIST) $(CHECK_CELLS)
 	@printf '%s\n' $(CHECK_CELLS) $(CHECK_MODELS) $(SCAN_PARTITION_NETLIST) checks/scan_shift_tb.sv \
 	  > $(CHECKS_BUILD)/$@/files.f
 	$(call run_simulation,$@,SCAN PASS,$(call simulate_netlist,$(CHECKS_BUILD)/$@/files.f,scan_shift_tb,\
-	  +chains=$(CHECKS_BUILD)/$@/chains.txt))
+	  +chains=$(CHECKS_BUILD)/$@/chains.txt +period_ns=$(SCAN_SHIFT_PERIOD_NS)))
 
 checks-scan-shift-flim_top: $(SCAN_PARTITION_NETLIST) $(SCAN_TOP_NETLIST) $(CHECK_CELLS)
 	@mkdir -p $(CHECKS_BUILD)/$@
@@ -62,20 +67,20 @@ checks-scan-shift-flim_top: $(SCAN_PARTITION_NETLIST) $(SCAN_TOP_NETLIST) $(CHEC
 	@printf '%s\n' $(CHECK_CELLS) $(CHECK_MODELS) $(SCAN_PARTITION_NETLIST) $(SCAN_TOP_NETLIST) \
 	  checks/scan_shift_tb.sv > $(CHECKS_BUILD)/$@/files.f
 	$(call run_simulation,$@,SCAN PASS,$(call simulate_netlist,$(CHECKS_BUILD)/$@/files.f,scan_shift_tb,\
-	  +chains=$(CHECKS_BUILD)/$@/chains.txt,SCAN_SHIFT_TOP))
+	  +chains=$(CHECKS_BUILD)/$@/chains.txt +period_ns=$(SCAN_SHIFT_PERIOD_NS),SCAN_SHIFT_TOP))
 
 # Reset from an unknown start
 checks-reset-x-rtl: $(RESET_RTL_FILES)
 	@mkdir -p $(CHECKS_BUILD)/$@
 	@printf '%s\n' tb/models/ICGx1_ASAP7_75t_R.sv $(CHECK_MODELS) $(RESET_RTL_FILES) checks/reset_x_tb.sv \
 	  > $(CHECKS_BUILD)/$@/files.f
-	$(call run_simulation,$@,RESET X PASS,$(call simulate,$(CHECKS_BUILD)/$@/files.f,reset_x_tb,))
+	$(call run_simulation,$@,RESET X PASS,$(call simulate,$(CHECKS_BUILD)/$@/files.f,reset_x_tb,+period_ns=$(RESET_CORE_PERIOD_NS)))
 
 checks-reset-x-netlist: $(SCAN_PARTITION_NETLIST) $(SCAN_TOP_NETLIST) $(CHECK_CELLS)
 	@mkdir -p $(CHECKS_BUILD)/$@
 	@printf '%s\n' $(CHECK_CELLS) $(CHECK_MODELS) $(SCAN_PARTITION_NETLIST) $(SCAN_TOP_NETLIST) \
 	  checks/reset_x_tb.sv > $(CHECKS_BUILD)/$@/files.f
-	$(call run_simulation,$@,RESET X PASS,$(call simulate_netlist,$(CHECKS_BUILD)/$@/files.f,reset_x_tb,))
+	$(call run_simulation,$@,RESET X PASS,$(call simulate_netlist,$(CHECKS_BUILD)/$@/files.f,reset_x_tb,+period_ns=$(RESET_CORE_PERIOD_NS)))
 
 # Cases that must fail
 # Each passes only when the check fails, and fails on the broken part.

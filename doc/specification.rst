@@ -1251,7 +1251,10 @@ edge. Like the 128-word macro it has a typical view only, whose read data
 is valid 218 ps after the read clock, 240 ps with the same 10% derate either
 way. It reads before it writes: a read on the edge of a write to the same
 word returns the old word. The bench's model of it is written from its
-Liberty pins and that behaviour.
+Liberty pins and that behaviour. Every clock edge of a register file must
+be a rising edge of the core clock, so the model also fails a run when one
+of its enabled edges lies off the core period's grid, which it reads from
+``+period_ns`` (a run without it fails).
 
 Row bit 6 picks the macro. Rows 0 to 63 lie in the low macro and rows 64 to
 127 in the high one, each at ``row[5:0]``. Each macro has a read and a

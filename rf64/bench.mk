@@ -93,20 +93,26 @@ bench-rf64: $(RF64_BENCH)/obj/Vflim_tb $(RF64_BENCH)/runs.txt
 # sweep catch the select and write mutants, and the queues run for the count
 # copy, whose acceptance model holds every evt_ready against the queues'
 # true occupancy while all four lanes push in pop cycles.
-RF64_MUTANT_NAMES := select_unregistered select_inverted write_wrong_macro grant_count_drift
+#
+# The high register file of every bank writes on the falling edge of the core
+# clock when its write gate takes an inverted clock. No port shows it, since
+# the one read that could see the early word is forwarded, so the register
+# file model catches it by the phase of its enabled clock edges. The
+# backpressure run is the shortest that catches it from the traffic after
+# reset. The shorter handshake run fails too, but only through edges that
+# its random start enables before reset.
+RF64_MUTANT_NAMES := select_unregistered select_inverted write_wrong_macro grant_count_drift \
+  write_clock_inverted
 RF64_MUTANT_RUNS := select_unregistered:macro_boundary select_inverted:macro_boundary \
-  write_wrong_macro:same_edge grant_count_drift:queues
+  write_wrong_macro:same_edge grant_count_drift:queues write_clock_inverted:backpressure
 
 # Listed misses
-# Sign-off's mutant check left these two, which break the bank SRAM's
-# contract where no port can see it: a write clock gate on an inverted clock
-# (the register file writes half a cycle early, and the one read that could
-# see it is forwarded) and a read select that loads in every cycle (the read
-# data changes between reads, which the pipeline never uses). A bench
-# monitor bound into every register file and wrapper caught both, but
-# sign-off's design check refuses a bench that reaches inside the design,
-# so no run catches them now and they are not run here.
-RF64_MUTANT_MISSES := write_clock_inverted select_loads_always
+# Sign-off's mutant check left a read select that loads in every cycle. The
+# read data then changes between reads, which nothing in the pipeline reads,
+# so no port or register file model can see it. A bench monitor bound into
+# every wrapper caught it, but sign-off's design check refuses a bench that
+# reaches inside the design, so no run catches it and it is not run here.
+RF64_MUTANT_MISSES := select_loads_always
 
 $(RF64_MUTANTS)/%/obj/Vflim_tb: $(RF64_RTL_DIR)/.patched tests/cases/rf64/%.patch
 	@rm -rf $(RF64_MUTANTS)/$* && mkdir -p $(RF64_MUTANTS)/$*/copy
