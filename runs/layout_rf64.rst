@@ -70,6 +70,13 @@ Runs
        455 / -11 ps, return 626 / -26 ps)
      - setup +17.0 ps, hold +8.2 ps; sign-off below
      - setup +14.8 ps, hold +11.8 ps after the hold repair; sign-off below
+   * - 7
+     - Sweep inputs at 480 ps and ``evt_ready`` hold at 0 ps, 11 and
+       10 ps beyond the sixth derivation
+     - setup +26.8 ps, hold +8.7 ps; SIGNOFF PASS
+     - setup +13.1 ps, hold +12.0 ps after the hold repair; SIGNOFF PASS,
+       and its derivation finds every constraint at least as hard as it
+       needs (below)
 
 Run 0: the inner columns
 ------------------------
@@ -116,36 +123,54 @@ is the reference of every budget:
      - From top 4
      - From top 5
      - Run 6
+     - From top 6
+     - Run 7
+     - From top 7
    * - Lanes
      - 471 / -53
      - 504 / -27
      - 456 / -52
      - 477 / -44
      - 504 / -53
+     - 484 / -38
+     - 504 / -53
+     - 488 / -35
    * - ``evt_ready``
      - 472 / 32
      - 517 / 26
      - 531 / 36
      - 477 / 12
      - 531 / 12
+     - 462 / 10
+     - 531 / 0
+     - 494 / 12
    * - Sweep inputs
      - 362 / -11
      - 446 / 18
      - 364 / -1
      - 455 / 4
      - 455 / -11
+     - 469 / 13
+     - 480 / -11
+     - 427 / 18
    * - Return outputs
      - 577 / -10
      - 626 / -24
      - 619 / -15
      - 595 / -26
      - 626 / -26
+     - 613 / -23
+     - 626 / -26
+     - 610 / -25
    * - Reset
      - 270 / -2
      - 326 / 20
      - 243 / 2
      - 317 / 11
      - 326 / -2
+     - 309 / 19
+     - 326 / -2
+     - 306 / 18
 
 The top's need at the lane pins moved by up to 47 ps at setup (449.7 to
 496.5 ps) and 25 ps at hold. Taking one derivation at a time never held
@@ -273,8 +298,28 @@ cycle: the read data changes between reads, which the pipeline never
 uses). A bench monitor bound into every register file and every wrapper
 caught both, but sign-off's design check refused it, because the bind
 statements reach inside the design, which the portable bench forms
-exclude. The monitor was withdrawn, and both stand as listed misses in
-rf64/bench.mk with their patches under tests/cases/rf64.
+exclude. The monitor was withdrawn.
+
+The register-file model now checks the phase of its own clocks instead.
+It reads the core period from ``+period_ns`` and fails the run when an
+enabled edge of either clock lies off the whole-period grid of its first
+enabled edge (time zero aside, where a random start can raise an edge), so
+it needs no reference into the design. ``make bench-rf64-mutants`` catches
+the inverted write clock in the ``backpressure`` run, in all 64 upper
+register files::
+
+    BENCH FAIL flim_tb.dut.u_part3.g_bank[1].u_bank.u_sram.g_half[1].u_macro: read clock edge at 156.325 ns is 0.481 ns off the 0.962 ns grid of the first enabled edge at 86.580 ns
+
+and sign-off's mutant check of the partition catches 30 of 30 with it.
+Both levels of run 7 signed off again with the model (SIGNOFF PASS, with
+``--record``, every figure as above); the top's mutant check is unchanged
+at 29 of 30 and 19 of 20. The model fails
+every run that gives no period, so the scan-shift and reset checks pass
+theirs. It judges only a register file that both reads and writes in a
+run, or that has an edge off the grid of its first, and cannot see a
+shift of whole periods. The select that loads in every cycle stays a
+listed miss in rf64/bench.mk: the model cannot see the wrapper's select,
+and no port shows it.
 
 Sign-off of run 6
 -----------------
@@ -352,6 +397,66 @@ So the check, and make signoff with it, fails until a seventh layout takes
 the new envelope (``evt_ready`` hold 10 ps, sweep setup 469 ps). The
 envelope's growth has slowed (2 and 14 ps here against 13 to 84 ps from
 run 3 to run 4), but it has not converged.
+
+Run 7: the envelope holds
+-------------------------
+
+Run 7 moved the two groups that the sixth top found kinder than it needed
+beyond that derivation, the sweep inputs' setup to 480 ps (11 ps past its
+469 ps) and ``evt_ready``'s hold to 0 ps (10 ps past its 10 ps), and kept
+every other group. Both levels signed off at commit 2171fcf (``signoff
+run ... --record``):
+
+::
+
+    SIGNOFF PASS flim_partition_rf64: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS flim_top_rf64: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - Setup at SS
+     - +31.3 ps, ``evt_valid[1]`` into ``g_lane[1].u_slice.skid_entry[4]``
+     - +8.3 ps, ``axis_tready`` into ``u_out_buffer.axis_tdata[29]``
+   * - Hold at FF
+     - +8.4 ps, ``g_bank[4].u_bank.u_queue.entry[11][2]`` into
+       ``entry[11][7]`` (scan path)
+     - +7.2 ps, ``scan_in[7]`` into ``u_part0/scan_in[7]``
+   * - Shift setup
+     - +6.21 ns
+     - +6.15 ns
+   * - IR drop
+     - 0.20% on VDD, 0.19% on VSS
+     - 1.56% on VDD, 1.46% on VSS (at the bumps)
+   * - Power, bench workload at TT
+     - 57.1 mW
+     - 469.9 mW
+   * - Cells in the final database
+     - 23,423, spares 3.09% of the cell area
+     - 25,091, spares 3.85%
+
+The derivation from this top passes against both constraint files
+(``make check-port-budget-rf64``)::
+
+    pass ready hold: -min 0 holds 12 derived from rf64 (u_part5/evt_ready[3])
+    pass sweep setup: -max 480 holds 427 derived from rf64 (u_part0/swp_valid)
+    pass return hold: -min -26 holds -25 derived from rf64 (u_part5/init_done)
+    PASS port budgets
+
+The return outputs' hold is the closest, 1 ps inside the envelope. The
+partition's IR drop is back at 0.20% from run 6's 0.50%: the clock buffers
+that sat beside the centre-east column's pin edge moved, and the grid is
+unchanged.
+
+``make checks-rf64`` on run 7: flat timing setup +16.0 ps, hold +8.7 ps,
+lane-input hold +54.5 ps; insertion 593.7 ps at SS (the strip's latest
+register, 1.3 ps under the cap) and 386.7 ps at FF, skew across the
+partitions 13.5 and 12.1 ps; SLVT 0.61% of 212,603 cells; every chain
+shifts (8 of up to 387 flops, 16 of up to 3,096); control outputs known
+after reset in the RTL and the netlist.
 
 Landing tests
 -------------

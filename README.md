@@ -161,6 +161,10 @@ Closed:
   the hold of some falling lane inputs by up to 8 ps. The derivation keeps
   the harder of the two figures (specification, section Port budgets of
   the register-file derivative).
+* The derivative's inverted write clock, a mutant that no port shows: the
+  register-file model fails a run when an enabled clock edge lies off the
+  core period's grid, and both `make bench-rf64-mutants` and sign-off's
+  partition mutant check (30 of 30) catch it.
 
 Open:
 
@@ -207,12 +211,11 @@ Open:
   check needs a top SPEF, and the placement-estimated SPEF that the place
   and route tool writes gives the double-width trunk the thin-metal wire
   resistance, 809 ps against 551 ps routed.
-* The derivative's mutants: sign-off's mutant check left one wrapper
-  mutant in the partition (a write clock gate on an inverted clock) and
-  one in the top (the read select loading in every cycle), both invisible
-  at every port. A bench monitor caught both, but sign-off's design check
-  refuses a bench that reaches inside the design, so they stand as listed
-  misses (run record Layout of the register-file derivative). The top's
+* The derivative's mutants: the top's mutant check leaves the read select
+  loading in every cycle, which no port shows and the register-file model
+  cannot see. A bench monitor caught it, but sign-off's design check
+  refuses a bench that reaches inside the design, so it stands as a listed
+  miss (run record Layout of the register-file derivative). The top's
   clear-address survivor stands as in every top.
 * The lockstep compares the two runs from a random start state only once
   their unreset stream FIFO entries have been overwritten by the first
@@ -400,7 +403,7 @@ verdict `SIGNOFF PASS` counts as signed off.
 | `make lane-budget-fast`, `make check-lane-budget-fast` | the grade partition's lane input budget derived from its top; the check that its constraints are not kinder |
 | `make lockstep-fast`, `make lockstep-fast-case` | the grade's RTL against revision B's under every run of the grade's bench; its must-fail cases |
 | `make layout-rf64`, `make signoff-rf64`, `make checks-rf64-all` | the register-file derivative's two levels to GDS; their sign-off, partition first; every own check of the derivative (flat timing, insertion and skew, SLVT, scan, reset, equivalence of both levels, floorplan targets with cases, tables, hand-off, bench, mutants, lockstep, port budgets) |
-| `make bench-rf64`, `make bench-rf64-mutants`, `make lockstep-rf64` | the derivative's bench runs with its directed cases; its four mutants, each of which must be caught (two more stand as listed misses); its RTL against revision B's under every bench run, with `lockstep-rf64-case` |
+| `make bench-rf64`, `make bench-rf64-mutants`, `make lockstep-rf64` | the derivative's bench runs with its directed cases; its five mutants, each of which must be caught (one more stands as a listed miss); its RTL against revision B's under every bench run, with `lockstep-rf64-case` |
 | `make port-budget-rf64`, `make check-port-budget-rf64` | the derivative's partition budgets derived from its own top; the check that both its constraint files are no kinder, with `check-port-budget-rf64-case` |
 | `make classes-rf64-partition` | the worst slack of each path class of the derivative's partition, placed and routed |
 | `make model` | the protocol models (outside CI) |
