@@ -404,9 +404,9 @@ Register-file derivative).
    * - Figure
      - Value
    * - Die
-     - 738.774 x 179.550 um, 4.11 to 1
+     - 738.720 x 179.550 um, 4.11 to 1
    * - Partition
-     - 83.214 x 155.520 um, eight in a row, channels of 10.098 um
+     - 83.160 x 155.520 um, eight in a row, channels of 10.152 um
    * - Pins
      - Revision A's edges and order: lanes on the north edge in column
        order straight above their partition pins, stream and frame
@@ -432,17 +432,17 @@ balance the front ends and the stream sink to these figures, not to A's:
      - SS
      - FF
    * - Insertion, latest core register
-     - 590 ps
-     - 391 ps
+     - 594 ps
+     - 387 ps
    * - Strip's registers, mean
-     - 573 ps
-     - 363 ps
+     - 561 ps
+     - 353 ps
    * - Partitions' registers, mean
-     - 566 to 579 ps
-     - 359 to 370 ps
+     - 543 to 557 ps
+     - 340 to 352 ps
    * - Skew across the eight partitions
-     - 12.8 ps
-     - 10.5 ps
+     - 13.5 ps
+     - 12.1 ps
 
 These are late arrivals with the 5% derate from ``make checks-rf64`` on the
 signed-off layout (run record Layout of the register-file derivative). The

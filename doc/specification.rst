@@ -1291,12 +1291,14 @@ copy's room with its queue's every cycle.
 Floorplan of the derivative's partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The floorplan script counts the area to fit as for revision A: 2,409.1 um2
-of cells, 218.6 um2 more when every flop becomes a scan flop, 86.7 um2 of
-spares and 3,745.3 um2 of register files, 6,459.7 um2 in all. At 52% this
-needs a core of 12,422.4 um2. The plan's 82 x 155 um shape, scaled to that
-area and rounded to rows and sites, gives a core of 81.054 x 153.360 um and
-a die of 83.214 x 155.520 um with the four-row margin.
+The floorplan script counts the area to fit as for revision A: 2,406.7 um2
+of cells, 218.6 um2 more when every flop becomes a scan flop, 86.6 um2 of
+spares and 3,745.3 um2 of register files, 6,457.2 um2 in all (run 7's
+synthesis). At 52% this needs a core of 12,417.9 um2. The plan's 82 x
+155 um shape, scaled to that area and rounded to rows and sites, gives a
+core of 81.000 x 153.360 um and a die of 83.160 x 155.520 um with the
+four-row margin. The width follows the synthesized area, so it moved by a
+site between layouts (83.214 um in run 6).
 
 Two logic columns hold four banks each. Each is faced by a column of five
 register files and a column of three, every pin edge facing its logic
@@ -1353,11 +1355,11 @@ Top of the derivative
 
 The section Floorplan holds unchanged. Revision A's top scripts read the
 partition's size from its abstract: one row of eight along the north edge,
-channels of 10.098 um that keep every partition on a whole M5 pitch, the
+channels of 10.152 um that keep every partition on a whole M5 pitch, the
 strip of 18.900 um in the south, lanes on the north edge straight above
 their partition pins, the stream and frame controls on the south edge,
 AHB-Lite on the west and the clock at the southeast corner. The die is
-738.774 x 179.550 um, 4.11 to 1.
+738.720 x 179.550 um, 4.11 to 1.
 
 The clock tree is revision A's: the trunk of BUFx12f buffers at most 110 um
 apart along the strip's middle on double-width M6 to the centre line, the
@@ -1374,12 +1376,14 @@ against 24 mW in A. Revision A's partition had 0.17% of IR drop at
 32.5 mW, so at about 57 mW the same grid was estimated at 0.30%, half the
 0.6% share, and the derivative keeps A's partition grid, with the M5
 straps over each register file dropping onto its M4 supply stripes.
-Sign-off measured 0.19% at 57.0 mW on run 5 and 0.50% on run 6, whose
-worst drop is on VSS at x 52 um beside the centre-east column's pin edge,
-where clock buffers sit near rail pieces that the grid builder reports as
-reaching no strap via over two strap pitches. That stays under the 0.6%
-share, and the grid beside the inner columns' pin edges is the next thing
-to look at. For the top, A's 1.02% at 273 mW
+Sign-off measured 0.19% at 57.0 mW on run 5, 0.50% on run 6 and 0.20% on
+run 7. Run 6's worst drop was on VSS at x 52 um beside the centre-east
+column's pin edge, where clock buffers sat near rail pieces that the grid
+builder reports as reaching no strap via over two strap pitches. In run 7
+those buffers moved and the worst point is a leaf clock buffer at
+(56.5, 124.5) um. Every run stays under the 0.6% share, but the figure
+follows where the clock buffers land, so the grid beside the inner
+columns' pin edges is the next thing to look at. For the top, A's 1.02% at 273 mW
 scaled to the block's 465 mW gives about 1.7% against the 2.4% share, so
 the top keeps A's grid as well. Sign-off measured 1.56% at 469 mW.
 
@@ -1396,7 +1400,10 @@ The top's arrivals at the partition's pins moved by up to 47 ps from one
 layout of the top to the next, because a new partition view moves the
 top's strip registers and with them the mean arrival that every budget
 counts from. Each group therefore takes the hardest figure that any layout
-derived, with 2 ps of margin.
+derived, with 2 ps of margin. The sweep inputs' setup and ``evt_ready``'s
+hold, which the sixth layout's top still found kinder than it needed, take
+another 11 and 10 ps beyond that figure, and the derivation from the
+seventh top finds every group at least as hard as it needs.
 
 .. list-table::
    :header-rows: 1
@@ -1413,10 +1420,10 @@ derived, with 2 ps of margin.
        clock path, which is longer than revision A's
    * - ``evt_ready``
      - 531 ps
-     - 12 ps
+     - 0 ps
      - The top's 385 ps port budget and the load on our pin
    * - ``swp_valid``, ``swp_addr``
-     - 455 ps
+     - 480 ps
      - -11 ps
      - The strip's sweep registers and the channel wire
    * - ``swp_rdata``, ``swp_rvalid``, ``swp_merge``, ``init_done``

@@ -447,6 +447,10 @@ The derivation from this top passes against both constraint files
     PASS port budgets
 
 The return outputs' hold is the closest, 1 ps inside the envelope. The
+new constraints also steered synthesis to 2.4 um2 less cell area, so the
+partition came out one site narrower, 83.160 x 155.520 um, and the top
+738.720 x 179.550 um with channels of 10.152 um (``make
+check-targets-rf64``: 10 of 10 and 11 of 11). The
 partition's IR drop is back at 0.20% from run 6's 0.50%: the clock buffers
 that sat beside the centre-east column's pin edge moved, and the grid is
 unchanged.

@@ -52,3 +52,9 @@ rf64-signoff-partition,sign-off PASS --record,0.019,0.000,0.008,0,0,3087.4,23402
 rf64-signoff-top,sign-off PASS --record,0.017,0.000,0.009,0,0,3768.3,25704,0a8dec3,flim_top_rf64 30 passed; IR 1.56%; power 469.1 mW; mutants 29/30 and 19/20
 ci-6522619,landing tests,,,,,,,,6522619,24 passed in 1357 s from a clean clone on a machine shared with two sign-off runs; the derivative's three steps 117 s
 ci-08123fe,landing tests,,,,,,,,08123fe,24 passed in 1131 s from a clean clone with empty HOME on an idle machine; the derivative's three steps 110 s
+rf64-layout-7-partition,final,0.027,0.000,0.009,,0,3102.1,23423,2171fcf,sweep inputs at 480 ps and evt_ready hold at 0 ps; die 83.160 x 155.520 um
+rf64-layout-7-top,final,0.013,0.000,0.012,,0,3721.0,25091,2171fcf,after the hold repair; die 738.720 x 179.550 um (4.11 to 1); insertion 593.7 ps at SS
+rf64-signoff-partition-7,sign-off PASS --record,0.031,0.000,0.008,0,0,3102.1,23423,2171fcf,flim_partition_rf64 27 passed; IR 0.20%; mutants 29/30 and 20/20; 30/30 again with the clock-phase check of 7a57841
+rf64-signoff-top-7,sign-off PASS --record,0.008,0.000,0.007,0,0,3721.0,25091,2171fcf,flim_top_rf64 30 passed; IR 1.56%; power 469.9 mW; mutants 29/30 and 19/20; port budgets derived from it all pass
+ci-261c502,landing tests,,,,,,,,261c502,24 passed in 1216 s from a clean clone with empty HOME beside a release attempt; the derivative's three steps 127 s
+release-4.0-attempt-1,release,,,,,,,,2171fcf,make signoff --release from a clean clone: eight SIGNOFF PASS; flim_top_rf64 failed record (run 6's figures recorded); exit 2 after 13891 s

@@ -1,0 +1,97 @@
+Release 4.0, first attempt
+==========================
+
+Release 4.0 adds the register-file derivative, ``flim_partition_rf64`` and
+``flim_top_rf64``, to the seven configurations of release 3.0. Its first
+attempt was one ``make -j4 signoff SIGNOFF_FLAGS=--release THREADS=4`` in
+a fresh clone of commit 2171fcf, with ``build/`` linked to a new, empty
+folder under /var/cache. It started at 09:15:08 and stopped with exit
+status 2 at 13:06:39, after 13,891 s (231.5 minutes) of wall time. For its
+first two hours it shared the machine with the derivative's own sign-off
+runs and checks in the working build (run record Layout of the
+register-file derivative, run 7), so its time is no measure of a release.
+
+The attempt failed. Eight configurations gave SIGNOFF PASS with
+``--release``, and the last, ``flim_top_rf64``, failed sign-off's
+``record`` check, which holds a release's figures to those recorded in
+runs/signoff.csv:
+
+::
+
+    SIGNOFF PASS flim_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS flim_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS flim_partition_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS flim_top_revb: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS flim_top_dual: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS flim_partition_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS flim_top_fast: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS flim_partition_rf64: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    FAIL  record       19 of 21 items passed, 0 s
+            fail synth_cells: 17718, recorded as 18217 (within 364)
+            fail wire_length_um: 2.4603e+05, recorded as 2.5442e+05 (within 5.09e+03)
+    SIGNOFF FAIL flim_top_rf64 (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+
+Cause
+-----
+
+Commit 2171fcf holds the seventh layout's constraints but the sixth
+layout's recorded figures. The attempt was started as soon as that commit
+was made, beside the sign-off of the seventh layout that recorded its
+figures (commit 12b1c45), so the release compared the seventh layout with
+the sixth's record. The derivative's top synthesizes against the
+partition's timing view, and the new view gave 499 fewer cells and 3.3%
+less wire. The partition's figures stayed inside their tolerances.
+
+The attempt would also have failed later, on the derivative's table check:
+the spare maps and the top's pin order under doc/generated were still the
+sixth layout's (``make check-rf64-generated`` in the working build on the
+same layout: ``rf64 tables: committed tables differ from the layouts``).
+They were regenerated at commit 519f870.
+
+Since ``make signoff`` stops at the first failure, the own checks that run
+after every sign-off did not run in the attempt: revision A's scan and
+reset checks, the final equivalence runs, revision B's and the dual's own
+checks, the shared partition's port budget check and its case, and every
+own check of the derivative. Those that run with a configuration's
+sign-off passed: revision A's top SLVT share, insertion and flat timing
+with their cases, and every own check of the grade.
+
+What held
+---------
+
+Every final DEF of revisions A and B, the grade and the dual is byte for
+byte release 3.0's, and the derivative's two final DEFs equal those of
+the working build's seventh layout, which signed off with ``--record``
+(run record Layout of the register-file derivative). The figures line of
+each of the first seven configurations equals release 3.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Setup at SS
+     - Hold at FF
+   * - ``flim_partition``, ``flim_partition_revb``
+     - +19.4 ps, +19.2 ps
+     - +7.8 ps, +7.9 ps
+   * - ``flim_top``, ``flim_top_revb``
+     - +17.1 ps, +17.4 ps
+     - +11.4 ps
+   * - ``flim_top_dual``
+     - +14.1 ps
+     - +11.2 ps
+   * - ``flim_partition_fast``, ``flim_top_fast``
+     - +23.9 ps, +15.7 ps
+     - +8.6 ps, +11.2 ps
+   * - ``flim_partition_rf64``, ``flim_top_rf64``
+     - +31.3 ps, +8.3 ps
+     - +8.4 ps, +7.2 ps
+
+Next attempt
+------------
+
+A release run must start from a commit whose records, tables and
+pictures come from the layouts that the run will rebuild. The next
+attempt runs from a clean clone of a commit after 519f870. Before it,
+the own checks that run after the sign-off steps were run in the working
+build (below), so that the release run is not the first to try them.

@@ -26,7 +26,7 @@ revision B's function for a chip whose memory library offers register
 files of at most 64 words: each bank's 128 words are two
 `fakeregfile_64x64` macros, 16 in a partition, in two logic columns faced
 by columns of five and three register files, and eight of these taller
-partitions make a top of 738.774 x 179.550 um on revision A's floorplan.
+partitions make a top of 738.720 x 179.550 um on revision A's floorplan.
 
 ![Routed top of the register-file derivative](doc/images/flim_top_rf64_routed.png)
 
@@ -61,16 +61,23 @@ and the grade (every final DEF equals release 2.1's) and adds:
   holds the constraints to the derivations (run record Port budgets
   derived from the tops).
 
-Since release 3.0, the register-file derivative has landed and is signed
-off level by level (SIGNOFF PASS without `--release` on
+Since release 3.0, the register-file derivative has landed. Its seventh
+layout signed off level by level (SIGNOFF PASS with `--record` on
 `flim_partition_rf64` and `flim_top_rf64`, run record Layout of the
 register-file derivative), with every own check of revision A's levels and
-its own lockstep, bench and mutant checks; its figures are in the last
-table below. Release 4.0, the one run that signs off all nine
-configurations from a clean clone, has not been run yet. Revisions A and
+its own lockstep, bench, mutant and port budget checks; its figures are in
+the last table below. Release 4.0 is not made yet. Its first attempt, one
+`make signoff SIGNOFF_FLAGS=--release` from a clean clone of 2171fcf, gave
+SIGNOFF PASS with `--release` on eight configurations, and
+`flim_top_rf64` failed sign-off's `record` check, because that commit
+still held the sixth layout's recorded figures (the seventh's landed at
+12b1c45). Its derivative tables were the sixth layout's too; they were
+regenerated at 519f870 (run record Release 4.0, first attempt). The
+register-file model's clock-phase check landed at 7a57841, after which
+both derivative levels signed off again with `--record`. Revisions A and
 B, the grade and the dual keep their release 3.0 layouts: every final DEF
-was rebuilt byte for byte after the partition scripts took their SRAM
-columns as settings.
+of the attempt equals release 3.0's, and so does every figure that their
+sign-off runs print.
 
 Release 2.1 (commit 93fa013) covered every push during a pop in the bench,
 derived the grade partition's lane budget from its top and ran the grade in
@@ -161,6 +168,12 @@ Closed:
   the hold of some falling lane inputs by up to 8 ps. The derivation keeps
   the harder of the two figures (specification, section Port budgets of
   the register-file derivative).
+* The derivative's partition budgets: each group takes the hardest
+  figure that any of its tops derived, with 2 ps of margin, and the sweep
+  inputs and `evt_ready` hold 11 and 10 ps beyond that. The derivation
+  from the seventh top finds every group at least as hard as it needs
+  (the return outputs' hold by 1 ps), so `make check-port-budget-rf64`
+  passes on both constraint files.
 * The derivative's inverted write clock, a mutant that no port shows: the
   register-file model fails a run when an enabled clock edge lies off the
   core period's grid, and both `make bench-rf64-mutants` and sign-off's
@@ -187,23 +200,20 @@ Open:
   three steps took 110 s, and the top's coverage and mutant checks, about
   200 s, left the landing tests for the whole sign-off runs (design review
   DR-28), so the next step added must again come with a cut elsewhere.
-* Release 4.0 has not been run: the nine configurations have each been
-  signed off, the derivative's in runs of its own, but not together from
-  a clean clone. The derivative's outline goals join its locked limits
-  after that release.
-* The derivative's partition budgets are an envelope of every derivation
-  so far, because each new partition view moved the top's arrivals at the
-  partition pins by up to 47 ps. The derivation from the signed-off top
-  (run 6) still finds two groups kinder than it needs, `evt_ready` hold
-  (12 ps against 10 ps) and the sweep inputs' setup (455 ps against
-  469 ps), so `make check-port-budget-rf64`, and with it `make signoff`,
-  fails until the next layout takes them. Both levels of run 6 sign off
-  at their own budgets.
-* The derivative's insertion delay is 590 ps at SS against the 595 ps
-  cap (skew 12.8 ps), 5 ps of margin: the latest registers are the port
-  band's spare flops at the end of the strip's detour, and the partitions'
-  own tree is 29 ps longer than revision A's. The plan's estimate was
-  573 ps. No trunk change was tried.
+  From a clean clone of 261c502, beside the release attempt's sign-off
+  runs, they took 1,216 s (24 passed, the derivative's steps 127 s), over
+  the aim; no idle run was made on a later commit.
+* Release 4.0 is not made: its first attempt (2171fcf) failed on the
+  derivative top's recorded figures after eight SIGNOFF PASS verdicts with
+  `--release`, and a second attempt from a clean clone of a commit with
+  the seventh layout's records and tables, about four hours, has not been
+  run yet. The derivative's outline goals join its locked limits after
+  that release.
+* The derivative's insertion delay is 593.7 ps at SS against the 595 ps
+  cap (skew 13.5 ps), 1.3 ps of margin: the latest register is in the
+  strip, at the end of its detour, and the partitions' own tree is about
+  30 ps longer than revision A's. The plan's estimate was 573 ps. No
+  trunk change was tried.
 * The derivative's clock tree was judged before routing by the flow's own
   timing after the tree (partition clock pins about 325 ps at SS, as in
   revision A, and the partition's own tree 29 ps longer), not by
@@ -337,38 +347,40 @@ is revision B's, with the figures of the table above.
 
 ### The register-file derivative
 
-Every figure comes from the sign-off runs and own checks of the signed-off
-layout at commit 0a8dec3 (run record Layout of the register-file
-derivative), not from a release run. The partition's figures count one
-partition; the top's count the top with its eight partitions through their
-views, and flat where the source says so.
+Every figure comes from the seventh layout, signed off with `--record` at
+commit 2171fcf and again with the register-file model's clock-phase check
+(run record Layout of the register-file derivative), and from the own
+checks on that layout, not from a release run. The partition's figures
+count one partition; the top's count the top with its eight partitions
+through their views, and flat where the source says so.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Outline and aspect | top about four to one | 83.214 x 155.520 um (0.535) | 738.774 x 179.550 um, 4.11 to 1 | `make check-targets-rf64` |
-| Core clock, setup at SS | 1.04 GHz (0.961538 ns) | +18.5 ps, `evt_valid[1]` into `g_lane[1].u_slice.head_entry[2]` | +17.3 ps | sign-off `slack` |
-| Hold at SS and FF | 0 ps | +20.3 ps (SS), +8.4 ps (FF) | +24.5 ps (SS), +9.1 ps (FF) | sign-off `slack` |
-| Shift mode, setup / hold | 100 MHz | +6.24 ns / +8.4 ps | +6.02 ns / +9.1 ps | sign-off `slack` |
-| Port budgets | lanes 385 ps, stream 480 ps, frame 430 ps, AHB 1.8 ns | the hardest of five derivations from its own top: lanes 504 / -53, `evt_ready` 531 / 12, sweep 455 / -11, return 626 / -26, reset 326 / -2 ps (setup / hold); scan data 480 / 0 ps. The sixth, from this top, asks `evt_ready` hold 10 ps and sweep setup 469 ps (open) | as specified | sign-off `sdc`, `make check-port-budget-rf64` |
-| Core insertion delay | 595 ps | 182 ps (own tree, mean) | 590 ps at SS (the north port band's spare flops), 391 ps at FF | sign-off `clocks`, `make checks-rf64` |
-| Skew across partitions | 100 ps | n/a | 12.8 ps at SS, 10.5 ps at FF | `make checks-rf64` |
-| Flat timing across the hierarchy | 0 ps | n/a | setup +15.6 ps, hold +8.2 ps, lane-input hold +48.8 ps | `make checks-rf64` |
-| SLVT share, all levels | 25% | 1.09% | 1.56% over 213,048 cells | `make checks-rf64` |
-| Static IR drop | 0.6% + 2.4% | 0.50% (VSS; VDD 0.18%) | 1.56% (at the bumps) | sign-off `ir` |
-| Spare cells, share | 3% of cell area | placed 3.36% (flow summary) and 3.36% (floorplan check); final 3.10% | placed 4.17% and 4.17%; final 3.85% | flow summaries, `make check-targets-rf64` |
-| Spare reach | 20 um | farthest cell 11.9 um | farthest cell 16.7 um | `make check-targets-rf64` |
-| Partition utilization | 52% | 53.35% placed | n/a | `make check-targets-rf64` |
-| Channels | 12 um | n/a | 10.098 um, lined up | `make check-targets-rf64` |
-| Cells (estimate) | 22,000 and 16,000 | 23,402 (first synthesis 17,866) | 25,704 | sign-off `placement` |
-| Power, bench workload at TT | 3 mW a register file | 57.0 mW, 48.0 mW of it in the register files | 469.1 mW | sign-off `power` |
+| Outline and aspect | top about four to one | 83.160 x 155.520 um (0.535) | 738.720 x 179.550 um, 4.11 to 1 | `make check-targets-rf64` |
+| Core clock, setup at SS | 1.04 GHz (0.961538 ns) | +31.3 ps, `evt_valid[1]` into `g_lane[1].u_slice.skid_entry[4]` | +8.3 ps, `axis_tready` into `u_out_buffer.axis_tdata[29]` | sign-off `slack` |
+| Hold at SS and FF | 0 ps | +24.8 ps (SS), +8.4 ps (FF) | +26.4 ps (SS), +7.2 ps (FF) | sign-off `slack` |
+| Shift mode, setup / hold | 100 MHz | +6.21 ns / +8.4 ps | +6.15 ns / +7.2 ps | sign-off `slack` |
+| Port budgets | lanes 385 ps, stream 480 ps, frame 430 ps, AHB 1.8 ns | the hardest of six derivations from its own top with 2 ps of margin, the sweep inputs and `evt_ready` hold 11 and 10 ps beyond: lanes 504 / -53, `evt_ready` 531 / 0, sweep 480 / -11, return 626 / -26, reset 326 / -2 ps (setup / hold); scan data 480 / 0 ps. Derived from this top: lanes 488 / -35, `evt_ready` 494 / 12, sweep 427 / 18, return 610 / -25, reset 306 / 18 ps | as specified | sign-off `sdc`, `make check-port-budget-rf64` |
+| Core insertion delay | 595 ps | 184 ps (own tree, mean) | 593.7 ps at SS (a strip register), 386.7 ps at FF | sign-off `clocks`, `make checks-rf64` |
+| Skew across partitions | 100 ps | n/a | 13.5 ps at SS, 12.1 ps at FF | `make checks-rf64` |
+| Flat timing across the hierarchy | 0 ps | n/a | setup +16.0 ps, hold +8.7 ps, lane-input hold +54.5 ps | `make checks-rf64` |
+| SLVT share, all levels | 25% | 0.14% | 4.15% in the top's own cells, 0.61% over 212,603 cells | `make checks-rf64` |
+| Static IR drop | 0.6% + 2.4% | 0.20% (VDD; VSS 0.19%) | 1.56% (at the bumps) | sign-off `ir` |
+| Spare cells, share | 3% of cell area | placed 3.35% (flow summary) and 3.35% (floorplan check); final 3.09% | placed 4.15% and 4.15%; final 3.85% | flow summaries, `make check-targets-rf64` |
+| Spare reach | 20 um | farthest cell 11.9 um | farthest cell 16.5 um | `make check-targets-rf64` |
+| Partition utilization | 52% | 53.42% placed | n/a | `make check-targets-rf64` |
+| Channels | 12 um | n/a | 10.152 um, lined up | `make check-targets-rf64` |
+| Cells (estimate) | 22,000 and 16,000 | 23,423 (first synthesis 17,866, run 7's 17,912) | 25,091 | flow summary of the final database |
+| Power, bench workload at TT | 3 mW a register file | 57.1 mW, 48.0 mW of it in the register files | 469.9 mW | sign-off `power` |
 | Throughput, readout | 32 events per cycle, 8,192 cycles | 32.0, 8,192 | the same runs | sign-off `bench` |
 | Revision B's directed cases and the register files' | pass | 64 merges; 225 pixels under 16 counts, 253 valid; rows 63 and 64 and one word read and written at one edge, in both register files of every bank | the same runs | sign-off `bench`, `make bench-rf64` |
-| Revision B at the ports | cycle for cycle | n/a | 12 of 12 bench runs, no difference | `make lockstep-rf64` |
-| Function checks | pass | bench 12 runs, coverage 100%, mutants 29/30 and 20/20 (survivor: an inverted write clock, a listed miss); `make bench-rf64-mutants` 4 of 4 | bench 12 runs, coverage 100%, mutants 29/30 and 19/20 (survivors: the clear-address bit as in every top, and the read select loading in every cycle, a listed miss) | sign-off `bench`, `coverage`, `mutants`; `make bench-rf64-mutants` |
+| Revision B at the ports | cycle for cycle | n/a | 12 of 12 bench runs, no difference; the case fails with 5,071 differences | `make lockstep-rf64`, `make lockstep-rf64-case` |
+| Function checks | pass | bench 12 runs, coverage 100%, mutants 30/30 and 20/20 with the clock-phase check; `make bench-rf64-mutants` 5 of 5 | bench 12 runs, coverage 100%, mutants 29/30 and 19/20 (survivors: the clear-address bit as in every top, and the read select loading in every cycle, a listed miss) | sign-off `bench`, `coverage`, `mutants`; `make bench-rf64-mutants` |
 | Equivalence with the derivative's RTL | proved | final netlist equal | final netlist equal, partitions as black boxes | sign-off `equiv`, `rtl`, `make equivalence-final-rf64` |
 | Floorplan and scan targets | aspect, columns, rows, pins, channels, layers, keep-outs, chains, spares | 10 of 10 | 11 of 11 | `make check-targets-rf64` with three cases |
-| Scan chains | 8 and 16, every chain shifts | 8 chains of 386 or 387 | 16 chains | `make checks-rf64` |
+| Scan chains | 8 and 16, every chain shifts | 8 chains of 386 or 387 | 16 chains, up to 3,096 flops | `make checks-rf64` |
 | Ports against revision B's top | unchanged | n/a | 0 changes | sign-off `frozen` |
+| Hand-off views | load in a fresh timing session | 6 sessions, no warning | 6 sessions, no warning | `make handoff-rf64` |
 
 The spare share is the spare cells' area over the area of every other
 standard cell but the tap cells. The flow summary counts it on each
