@@ -93,5 +93,35 @@ Next attempt
 A release run must start from a commit whose records, tables and
 pictures come from the layouts that the run will rebuild. The next
 attempt runs from a clean clone of a commit after 519f870. Before it,
-the own checks that run after the sign-off steps were run in the working
-build (below), so that the release run is not the first to try them.
+the own checks that ``make signoff`` runs after the sign-off steps were
+run outside a release, so that the release run is not the first to try
+them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Where
+     - Result
+   * - ``checks-scan``, ``equivalence-final``
+     - working build at e124ca9
+     - pass, 24 s and 19 s
+   * - ``checks-revb-all``
+     - working build at e124ca9
+     - every step and case passed (its exit status was not kept, since
+       its calling shell was stopped; the log ends on its last case)
+   * - ``checks-dual-all``
+     - working build at e124ca9
+     - pass, 1,116 s
+   * - ``checks-rf64-all``
+     - working build at e124ca9, the seventh layout
+     - pass, 532 s
+   * - ``check-port-budget-revb``, ``check-port-budget-case``
+     - the attempt's clone at 2171fcf, after it stopped
+     - pass, 494 s and 343 s
+
+The shared partition's port budget check and its case cannot run in the
+working build, whose sign-off folder of revision A's top does not come
+from the final DEF as it stands there; in the attempt's clone, whose
+sign-off folders of A, B and the dual are fresh and whose layouts and
+constraints of those configurations equal the current ones, both passed.

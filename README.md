@@ -207,8 +207,10 @@ Open:
   derivative top's recorded figures after eight SIGNOFF PASS verdicts with
   `--release`, and a second attempt from a clean clone of a commit with
   the seventh layout's records and tables, about four hours, has not been
-  run yet. The derivative's outline goals join its locked limits after
-  that release.
+  run yet. The own checks that `make signoff` runs after the sign-off
+  steps, which the attempt did not reach, passed outside a release on the
+  same layouts (run record Release 4.0, first attempt). The derivative's
+  outline goals join its locked limits after that release.
 * The derivative's insertion delay is 593.7 ps at SS against the 595 ps
   cap (skew 13.5 ps), 1.3 ps of margin: the latest register is in the
   strip, at the end of its detour, and the partitions' own tree is about
