@@ -58,3 +58,4 @@ rf64-signoff-partition-7,sign-off PASS --record,0.031,0.000,0.008,0,0,3102.1,234
 rf64-signoff-top-7,sign-off PASS --record,0.008,0.000,0.007,0,0,3721.0,25091,2171fcf,flim_top_rf64 30 passed; IR 1.56%; power 469.9 mW; mutants 29/30 and 19/20; port budgets derived from it all pass
 ci-261c502,landing tests,,,,,,,,261c502,24 passed in 1216 s from a clean clone with empty HOME beside a release attempt; the derivative's three steps 127 s
 release-4.0-attempt-1,release,,,,,,,,2171fcf,make signoff --release from a clean clone: eight SIGNOFF PASS; flim_top_rf64 failed record (run 6's figures recorded); exit 2 after 13891 s
+ci-e124ca9,landing tests,,,,,,,,e124ca9,24 passed in 986 s from a clean clone with empty HOME; a port budget check ran beside it for its first minutes

@@ -202,7 +202,8 @@ Open:
   DR-28), so the next step added must again come with a cut elsewhere.
   From a clean clone of 261c502, beside the release attempt's sign-off
   runs, they took 1,216 s (24 passed, the derivative's steps 127 s), over
-  the aim; no idle run was made on a later commit.
+  the aim, and from a clean clone of e124ca9, with one port budget check
+  beside them for their first minutes, 986 s (24 passed).
 * Release 4.0 is not made: its first attempt (2171fcf) failed on the
   derivative top's recorded figures after eight SIGNOFF PASS verdicts with
   `--release`, and a second attempt from a clean clone of a commit with
