@@ -95,7 +95,8 @@ pictures come from the layouts that the run will rebuild. The next
 attempt runs from a clean clone of a commit after 519f870. Before it,
 the own checks that ``make signoff`` runs after the sign-off steps were
 run outside a release, so that the release run is not the first to try
-them:
+them. The working build's files were those of 519f870 with this record's
+documents being written beside them:
 
 .. list-table::
    :header-rows: 1
@@ -104,17 +105,17 @@ them:
      - Where
      - Result
    * - ``checks-scan``, ``equivalence-final``
-     - working build at e124ca9
+     - working build at 519f870
      - pass, 24 s and 19 s
    * - ``checks-revb-all``
-     - working build at e124ca9
+     - working build at 519f870
      - every step and case passed (its exit status was not kept, since
        its calling shell was stopped; the log ends on its last case)
    * - ``checks-dual-all``
-     - working build at e124ca9
+     - working build at 519f870
      - pass, 1,116 s
    * - ``checks-rf64-all``
-     - working build at e124ca9, the seventh layout
+     - working build at 519f870, the seventh layout
      - pass, 532 s
    * - ``check-port-budget-revb``, ``check-port-budget-case``
      - the attempt's clone at 2171fcf, after it stopped
