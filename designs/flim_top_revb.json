@@ -66,7 +66,7 @@
       "+test=queues +rev=B +then=low_counts",
       "+test=ahb +rev=B",
       "+test=reset_traffic +rev=B",
-      "+test=reset_config +rev=B",
+      "+test=reset_config +rev=B +then=status_reset",
       "+test=handshake +seed=7 +verilator+rand+reset+2 +verilator+seed+7 +rev=B",
       "+test=reset_transfer +seed=3 +verilator+rand+reset+2 +verilator+seed+3 +rev=B",
       "+test=saturation +rev=B",

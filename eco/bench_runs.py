@@ -2,10 +2,10 @@
 """Print revision B's bench runs, one a line, as the design files give them.
 
 The runs are the sign-off bench's: the same list in the design file of each
-revision B level. Each must select revision B, and the two directed cases of
-revision B (+then=merge, +then=low_counts) must each ride on exactly one run,
-since the bench holds no more than twelve runs and a case left out of them is
-not signed off. A run is printed with its plusargs joined by commas, the form
+revision B level. Each must select revision B, and the directed cases of
+revision B (+then=merge, +then=low_counts, +then=status_reset) must each ride
+on exactly one run, since the bench holds no more than twelve runs and a case
+left out of them is not signed off. A run is printed with its plusargs joined by commas, the form
 that the project's bench targets take. Any other finding stops with status 1.
 """
 
@@ -13,7 +13,7 @@ import argparse
 import json
 import sys
 
-CASES = ("merge", "low_counts")
+CASES = ("merge", "low_counts", "status_reset")
 
 
 def runs_of(path):

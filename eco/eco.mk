@@ -124,7 +124,7 @@ endef
 
 bench-revb: $(ECO_BENCH)/revision_b/obj/Vflim_tb
 	$(PYTHON) eco/bench_runs.py $(REVB_DESIGN_FILES) > $(ECO_BENCH)/revision_b/runs.txt
-	$(call eco_bench_runs,revision_b,$$(cat $(ECO_BENCH)/revision_b/runs.txt) test=merge test=low_counts)
+	$(call eco_bench_runs,revision_b,$$(cat $(ECO_BENCH)/revision_b/runs.txt) test=merge test=low_counts test=status_reset)
 
 bench-revb-case: $(ECO_BENCH)/without_change_1/obj/Vflim_tb
 	@for run in $(ECO_CASE_RUNS); do \
