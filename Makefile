@@ -245,7 +245,7 @@ all: synth synth-counts $(foreach design,$(DESIGNS),vt-mix-$(design)) bench $(AL
 TEST_STEPS ?= signoff-function-flim_partition signoff-bench-flim_top \
   $(or $(CI_FLOW_STEPS),place-flim_partition) check-placed-flim_partition check-placed-case \
   equivalence-partition signoff-early-ci $(or $(CI_FLOW_CHECKS),check-targets-flim_partition) model-test \
-  check-queue-reach check-queue-reach-case $(FAST_TEST_STEPS) $(DUAL_TEST_STEPS) $(RF64_TEST_STEPS)
+  check-queue-reach check-queue-reach-case check-constraints-revb $(FAST_TEST_STEPS) $(DUAL_TEST_STEPS) $(RF64_TEST_STEPS)
 test:
 	@passed=0; failed=0; failures=; \
 	for step in $(TEST_STEPS); do \

@@ -135,7 +135,7 @@ REVB_PARTITION_NETLIST := $(BUILD)/flim_partition_revb/final/flim_partition.v
 .PHONY: checks-revb checks-revb-all
 checks-revb: $(REVB_TOP_NETLIST) $(REVB_PARTITION_NETLIST) $(ECO_RTL_DIR)/.patched
 	$(MAKE) --no-print-directory check-slvt check-flat-timing check-clock-insertion \
-	  checks-scan-shift checks-reset-x CHECKS_BUILD=$(BUILD)/checks_revb \
+	  checks-scan-shift checks-reset-x CHECKS_BUILD=$(BUILD)/checks_revb FLAT_SDC_func=$(REVB_SDC_FUNC) \
 	  FINAL_NETLIST_flim_top=$(REVB_TOP_NETLIST) FINAL_NETLIST_flim_partition=$(REVB_PARTITION_NETLIST) \
 	  FINAL_SPEF_flim_top=$(BUILD)/flim_top_revb/final/flim_top.spef \
 	  FINAL_SPEF_flim_partition=$(BUILD)/flim_partition_revb/final/flim_partition.spef \
@@ -145,4 +145,4 @@ checks-revb: $(REVB_TOP_NETLIST) $(REVB_PARTITION_NETLIST) $(ECO_RTL_DIR)/.patch
 checks-revb-all: checks-revb eco-revb-checks bench-revb bench-revb-case \
   check-eco-routing-flim_top_revb check-base-layers-flim_top_revb equivalence-final-flim_top_revb \
   eco-invalid-case-revision-a bench-revb-invalid bench-revb-invalid-case \
-  check-spare-map spare-map-case check-pin-order pin-order-case
+  check-spare-map spare-map-case check-pin-order pin-order-case bench-revb-status bench-revb-status-case

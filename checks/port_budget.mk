@@ -25,12 +25,12 @@ PORT_TOP_SDC_a := constraints/flim_top.func.sdc
 PORT_TOP_SIGNOFF_revb := $(BUILD)/eco/signoff_top_revb
 PORT_PARTITION_SIGNOFF_revb := $(BUILD)/eco/signoff_partition_revb
 PORT_VIEWS_revb := $(BUILD)/flim_partition_revb/views
-PORT_TOP_SDC_revb := constraints/flim_top.func.sdc
+PORT_TOP_SDC_revb := constraints/flim_top_revb.func.sdc
 
 PORT_TOP_SIGNOFF_dual := $(BUILD)/dual/signoff/flim_top_dual
 PORT_PARTITION_SIGNOFF_dual := $(BUILD)/eco/signoff_partition_revb
 PORT_VIEWS_dual := $(BUILD)/flim_partition_revb/views
-PORT_TOP_SDC_dual := constraints/flim_top.func.sdc
+PORT_TOP_SDC_dual := constraints/flim_top_revb.func.sdc
 
 # The register-file derivative has a partition of its own, with its own
 # constraints and register file.
@@ -39,7 +39,7 @@ PORT_PARTITION_DEF_rf64 = $(BUILD)/rf64/flim_partition/final/flim_partition.def
 PORT_TOP_SIGNOFF_rf64 := $(BUILD)/rf64/signoff/flim_top_rf64
 PORT_PARTITION_SIGNOFF_rf64 := $(BUILD)/rf64/signoff/flim_partition_rf64
 PORT_VIEWS_rf64 := $(BUILD)/rf64/flim_partition/views
-PORT_TOP_SDC_rf64 := constraints/flim_top.func.sdc
+PORT_TOP_SDC_rf64 := constraints/flim_top_revb.func.sdc
 PORT_SDC_rf64 := constraints/flim_partition_rf64.func.sdc
 PORT_SRAM_LIB_rf64 := $(BUILD)/rf64/kit/fakeregfile_64x64.lib
 port_sdc = $(or $(PORT_SDC_$(1)),$(PORT_BUDGET_SDC))

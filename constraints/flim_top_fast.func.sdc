@@ -80,3 +80,9 @@ set_max_delay -ignore_clock_latency 892.857 -from [get_clocks core_clk] -to [get
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
 set_max_delay -ignore_clock_latency 892.857 -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
+
+# Fabric reset into the core
+# ahb_hresetn also reaches the status transmitter's two-flop synchronizer on
+# core_clk. Its input delay is the bus budget on ahb_hclk, so the one-period
+# bound above is counted from the end of that budget.
+set_max_delay -ignore_clock_latency 2692.857 -from [get_ports ahb_hresetn] -to [get_clocks core_clk]

@@ -44,7 +44,7 @@ dual-partition-views: $(DUAL_PARTITION_VIEWS)/flim_partition_SS.lib
 # partitions' at SS and 10 ps at FF.
 DUAL_SETTINGS := \
   PARTITION_ROWS=2 STREAM_EDGE=east CLOCK_DETOUR_HOPS=2 \
-  DESIGN_FILES_flim_top='$(call design_files,flim_top_revb)' \
+  DESIGN_FILES_flim_top='$(call design_files,flim_top_revb)' FLOW_SDC_flim_top=$(REVB_SDC_FLOW) \
   PARTITION_VIEWS=$(DUAL_PARTITION_VIEWS) PARTITION_VIEWS_BUILT=1 \
   GDS_FILES_flim_top=$(REVB_PARTITION_GDS) POWER_TOML=signoff/flim_top_dual.power.toml \
   CHECK_DESIGN_flim_top=flim_top_dual PICTURE_WIDTH_flim_top=700
@@ -113,7 +113,7 @@ DUAL_CHECKS := $(DUAL_BUILD)/checks
 .PHONY: checks-dual checks-dual-all equivalence-final-dual dual-generated check-dual-generated handoff-dual
 checks-dual: layout-dual $(PARTITION_REVB_FINAL)/flim_partition.v
 	$(MAKE) --no-print-directory check-slvt check-flat-timing check-clock-insertion \
-	  checks-scan-shift checks-reset-x CHECKS_BUILD=$(DUAL_CHECKS) \
+	  checks-scan-shift checks-reset-x CHECKS_BUILD=$(DUAL_CHECKS) FLAT_SDC_func=$(REVB_SDC_FUNC) \
 	  FINAL_NETLIST_flim_top=$(DUAL_NETLIST) FINAL_NETLIST_flim_partition=$(PARTITION_REVB_FINAL)/flim_partition.v \
 	  FINAL_SPEF_flim_top=$(DUAL_TOP)/final/flim_top.spef \
 	  FINAL_SPEF_flim_partition=$(BUILD)/flim_partition_revb/final/flim_partition.spef \

@@ -5,6 +5,37 @@ REVB_START ?= $(BUILD)/flim_top/final/flim_top.odb
 REVB_RTL_DIR ?= $(ECO_RTL_DIR)
 REVB_GATE_LIMIT := 30
 
+# Constraints of revision B's top
+# Revision A's with the fabric reset into the core's status transmitter
+# appended. They are committed, so that every level that builds or times
+# revision B's top (B itself, the dual-edge top and the register-file
+# derivative) reads one plain file. make constraints-revb writes them, and
+# check-constraints-revb fails where a committed file differs.
+REVB_SDC_MODES := flow func
+REVB_SDC_FLOW := constraints/flim_top_revb.flow.sdc
+REVB_SDC_FUNC := constraints/flim_top_revb.func.sdc
+# $(1) output folder
+define revb_constraints
+	@mkdir -p $(1)
+	@for mode in $(REVB_SDC_MODES); do \
+	  { echo "# Revision B's top ($$mode): written by make constraints-revb from constraints/flim_top.$$mode.sdc"; \
+	    echo "# and constraints/status_reset.sdc. Do not edit."; echo; \
+	    cat constraints/flim_top.$$mode.sdc; echo; cat constraints/status_reset.sdc; } > $(1)/flim_top_revb.$$mode.sdc; \
+	done
+endef
+
+.PHONY: constraints-revb check-constraints-revb
+constraints-revb:
+	$(call revb_constraints,constraints)
+
+check-constraints-revb:
+	$(call revb_constraints,$(BUILD)/constraints)
+	@for mode in $(REVB_SDC_MODES); do \
+	  cmp constraints/flim_top_revb.$$mode.sdc $(BUILD)/constraints/flim_top_revb.$$mode.sdc \
+	    || { echo "constraints/flim_top_revb.$$mode.sdc differs from what make constraints-revb writes"; exit 1; }; \
+	done
+	@echo "revision B's top constraints: $(REVB_SDC_MODES) as generated"
+
 # Partition B's views
 # Until partition B is built, these can be pointed at revision A's views.
 REVB_PARTITION_VIEWS ?= $(BUILD)/flim_partition_revb/views
@@ -39,12 +70,12 @@ endef
 REVB_LIBS_SS = $(LIBS_SS) $(SRAM_LIB) $(REVB_PARTITION_LIB_SS)
 REVB_LIBS_FF = $(LIBS_FF) $(SRAM_LIB) $(REVB_PARTITION_LIB_FF)
 revb_env = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow DESIGN=flim_top \
-  SDC=$(FLOW_SDC_flim_top) FLOW_LIBS='$(REVB_LIBS_SS)' FLOW_LIBS_FAST='$(REVB_LIBS_FF)' DONT_USE='$(DONT_USE_CELLS)' \
+  SDC=$(REVB_SDC_FLOW) FLOW_LIBS='$(REVB_LIBS_SS)' FLOW_LIBS_FAST='$(REVB_LIBS_FF)' DONT_USE='$(DONT_USE_CELLS)' \
   TOP_ROUTING_LAYER=$(TOP_ROUTING_LAYER_flim_top) CLOCK_LAYERS=$(CLOCK_LAYERS_flim_top) \
   START=$(REVB_START) OUT=$(REVB_DIR)/eco FINAL=$(REVB_DIR)/final GATE_LIMIT=$(REVB_GATE_LIMIT)
 
 STAMP_FILES_flim_top_revb.eco = $(REVB_START) eco/top_revb.tcl eco/top_revb.mk flow/setup.tcl \
-  $(FLOW_SDC_flim_top) $(REVB_PARTITION_LIB_SS) $(REVB_PARTITION_LIB_FF)
+  $(REVB_SDC_FLOW) $(REVB_PARTITION_LIB_SS) $(REVB_PARTITION_LIB_FF)
 STAMP_SETTINGS_flim_top_revb.eco = $(REVB_LIBS_SS) $(REVB_LIBS_FF) $(DONT_USE_CELLS) $(THREADS) \
   $(TOP_ROUTING_LAYER_flim_top) $(CLOCK_LAYERS_flim_top) $(REVB_GATE_LIMIT)
 $(STAMPS)/flim_top_revb.eco.sha: $(REVB_START) $(REVB_PARTITION_LIB_SS)
@@ -76,13 +107,13 @@ gds-flim_top_revb: $(REVB_DIR)/final/flim_top.gds
 # Views, one corner a session, as for revision A
 REVB_VIEWS := $(REVB_DIR)/views
 REVB_TOP_LIB_SS := $(REVB_VIEWS)/flim_top_SS.lib
-STAMP_FILES_flim_top_revb.views = $(REVB_DIR)/final/flim_top.def $(FLOW_SDC_flim_top) $(REVB_PARTITION_LIB_SS) \
+STAMP_FILES_flim_top_revb.views = $(REVB_DIR)/final/flim_top.def $(REVB_SDC_FLOW) $(REVB_PARTITION_LIB_SS) \
   $(FLOW_COMMON) flow/views.tcl
 STAMP_SETTINGS_flim_top_revb.views = $(LIBS_SS) $(LIBS_TT) $(LIBS_FF) $(SRAM_LIB) $(REVB_PARTITION_VIEWS)
 $(STAMPS)/flim_top_revb.views.sha: $(REVB_DIR)/final/flim_top.def $(REVB_PARTITION_LIB_SS)
 $(REVB_TOP_LIB_SS): $(STAMPS)/flim_top_revb.views.sha
 	@mkdir -p $(REVB_VIEWS)
-	sed '/set_driving_cell/d' $(FLOW_SDC_flim_top) > $(REVB_VIEWS)/views.sdc
+	sed '/set_driving_cell/d' $(REVB_SDC_FLOW) > $(REVB_VIEWS)/views.sdc
 	@for corner in SS TT FF; do \
 	  case $$corner in SS) libs='$(LIBS_SS)';; TT) libs='$(LIBS_TT)';; FF) libs='$(LIBS_FF)';; esac; \
 	  $(call flow_env,flim_top) FLOW_LIBS="$$libs $(SRAM_LIB) $(REVB_PARTITION_VIEWS)/flim_partition_$$corner.lib" \
@@ -99,13 +130,14 @@ check-eco-routing-flim_top_revb: $(REVB_DIR)/final/flim_top.def
 # Synthesis of the patched RTL
 # Its netlist is not laid out. Its stages guide the equivalence of the
 # rewired netlist, and sign-off proves the final netlist against it.
-STAMP_FILES_flim_top_revb.synth = $(REVB_FILES) $(FLOW_SDC_flim_top) designs/flim_top.json tools/synth.tcl tools/tools.mk \
+STAMP_FILES_flim_top_revb.synth = $(REVB_FILES) $(REVB_SDC_FLOW) designs/flim_top.json tools/synth.tcl tools/tools.mk \
   $(REVB_PARTITION_LIB_SS)
 STAMP_SETTINGS_flim_top_revb.synth = $(LIBS_SS) $(REVB_PARTITION_LIB_SS) $(DONT_USE_CELLS) \
   $(BLACKBOXES_flim_top) $(KEEP_MODULES_flim_top) $(THREADS)
 $(STAMPS)/flim_top_revb.synth.sha: $(REVB_RTL_DIR)/.patched $(REVB_PARTITION_LIB_SS)
 
 $(REVB_DIR)/synth/synth.v: DESIGN_FILES_flim_top = $(REVB_FILES)
+$(REVB_DIR)/synth/synth.v: FLOW_SDC_flim_top = $(REVB_SDC_FLOW)
 $(REVB_DIR)/synth/synth.v: SYNTH_LIBS_flim_top = $(LIBS_SS) $(REVB_PARTITION_LIB_SS)
 $(REVB_DIR)/synth/synth.v: $(STAMPS)/flim_top_revb.synth.sha
 	$(call run_synthesis,$(@D),flim_top)
@@ -133,15 +165,22 @@ check-base-layers-flim_top_revb: $(REVB_START_GDS) $(REVB_DIR)/final/flim_top.gd
 
 # Equivalence with the patched RTL, partitions as black boxes
 equivalence-final-flim_top_revb eco-invalid-start-proof eco-invalid-case-revision-a: EQUIV_TOP = flim_top
-equivalence-final-flim_top_revb eco-invalid-case-revision-a: EQUIV_NETLIST = $(REVB_DIR)/final/flim_top.v
+equivalence-final-flim_top_revb: EQUIV_NETLIST = $(REVB_DIR)/equivalence/flim_top.v
+eco-invalid-case-revision-a: EQUIV_NETLIST = $(REVB_DIR)/final/flim_top.v
 equivalence-final-flim_top_revb: EQUIV_HINTS = $(REVB_DIR)/synth/stages
 equivalence-final-flim_top_revb eco-invalid-start-proof eco-invalid-case-revision-a: EQUIV_LIBS = $(LIBS_SS) $(SRAM_LIB) \
   $(shell readlink -f $(REVB_PARTITION_LIB_SS))
 equivalence-final-flim_top_revb eco-invalid-start-proof eco-invalid-case-revision-a: EQUIV_CLOCKS = core_clk ahb_hclk
 equivalence-final-flim_top_revb eco-invalid-start-proof: EQUIV_EXTRA = $(EQUIV_TWO_CLOCKS)
 
+# The checker reads a copy of the routed netlist in which the two spare flops
+# of the status transmitter's reset carry the names of the RTL's synchronizer.
+$(REVB_DIR)/equivalence/flim_top.v: $(REVB_DIR)/final/flim_top.v $(REVB_DIR)/eco/eco_top_revb.txt eco/spare_registers.py
+	@mkdir -p $(@D)
+	$(PYTHON) eco/spare_registers.py $< $(REVB_DIR)/eco/eco_top_revb.txt --expect 2 -o $@
+
 equivalence-final-flim_top_revb: EQUIV_FILES = $(REVB_FILES)
-equivalence-final-flim_top_revb: eco-invalid-rtl $(REVB_DIR)/synth/synth.v $(REVB_DIR)/final/flim_top.v
+equivalence-final-flim_top_revb: eco-invalid-rtl $(REVB_DIR)/synth/synth.v $(REVB_DIR)/equivalence/flim_top.v
 	$(call run_equivalence,$(REVB_DIR)/equivalence_final)
 
 # Must fail: revision B's netlist against revision A's
@@ -149,7 +188,8 @@ equivalence-final-flim_top_revb: eco-invalid-rtl $(REVB_DIR)/synth/synth.v $(REV
 # registers and gives no answer, so the case goes in two steps. Revision A's
 # netlist that the rewire started from is proved equal to revision A's RTL,
 # and revision B's netlist, register by register against it, must differ in
-# exactly the two lanes' second-stage invalid flags.
+# exactly the two lanes' second-stage invalid flags, the status transmitter's
+# request and the two spare flops that now synchronize its reset.
 REVB_START_NETLIST = $(patsubst %.odb,%.v,$(REVB_START))
 eco-invalid-start-proof: EQUIV_FILES = $(DESIGN_FILES_flim_top)
 eco-invalid-start-proof: EQUIV_NETLIST = $(REVB_START_NETLIST)
@@ -166,9 +206,12 @@ eco-invalid-case-revision-a: eco-invalid-start-proof $(REVB_DIR)/final/flim_top.
 	$(call run_equivalence,$(REVB_DIR)/case_revision_a)
 	@$(PYTHON) -c 'import json, sys; \
 	  found = sorted(d["candidate"] for d in json.load(open(sys.argv[1]))["comparison"]["differences"]); \
+	  spares = [line.split()[2] + ":data" for line in open(sys.argv[2]) if line.startswith("register ")]; \
+	  expected = sorted(["g_lane[0].u_lane.invalid_2$$_DFF_P_:data", "g_lane[1].u_lane.invalid_2$$_DFF_P_:data", \
+	    "u_core_status.u_status_tx.req$$_DFFE_PP_:data"] + spares); \
 	  print("eco invalid case: differences at " + ", ".join(found)); \
-	  sys.exit(found != ["g_lane[0].u_lane.invalid_2$$_DFF_P_:data", "g_lane[1].u_lane.invalid_2$$_DFF_P_:data"])' \
-	  $(REVB_DIR)/case_revision_a/report.json
+	  sys.exit(len(spares) != 2 or found != expected)' \
+	  $(REVB_DIR)/case_revision_a/report.json $(REVB_DIR)/eco/eco_top_revb.txt
 
 # Low-count test on the patched bench
 # It must pass on revision B's RTL and fail on revision B's RTL with revision

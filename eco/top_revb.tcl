@@ -1,4 +1,5 @@
-# Revision B, change 2: low-count pixels invalid, on spare gates of the routed top
+# Revision B at the top, on spare cells of the routed top: change 2 (low-count
+# pixels invalid) and the status transmitter's reset
 
 source $::env(FLOW_DIR)/setup.tcl
 load_stage $::env(START)
@@ -54,9 +55,11 @@ proc tie_net {net} {
     return 0
 }
 
+# A spare flop is free while its D sits on the tie net; its clock, scan
+# enable and scan chain pins are connected from the start.
 set free [dict create]
 foreach inst [$block getInsts] {
-    if {![regexp {^spare_(r[0-9]+c[0-9]+)_(nand4|nor4|ao22)$} [$inst getName] -> cluster tag]} {
+    if {![regexp {^spare_(r[0-9]+c[0-9]+)_(nand4|nor4|ao22|inv|flop)$} [$inst getName] -> cluster tag]} {
         continue
     }
     set usable 1
@@ -64,8 +67,11 @@ foreach inst [$block getInsts] {
         if {[$iterm getSigType] in {POWER GROUND}} {
             continue
         }
+        set pin [[$iterm getMTerm] getName]
         set net [$iterm getNet]
-        if {[$iterm isOutputSignal]} {
+        if {$tag eq "flop"} {
+            if {$pin eq "D" && ($net eq "NULL" || ![tie_net $net])} { set usable 0 }
+        } elseif {[$iterm isOutputSignal]} {
             if {$net ne "NULL"} { set usable 0 }
         } elseif {$net eq "NULL" || ![tie_net $net]} {
             set usable 0
@@ -75,7 +81,7 @@ foreach inst [$block getInsts] {
         dict lappend free $tag [list $inst $cluster]
     }
 }
-foreach tag {nand4 nor4 ao22} {
+foreach tag {nand4 nor4 ao22 inv flop} {
     puts "eco: [llength [dict get $free $tag]] free $tag spares"
 }
 
@@ -213,6 +219,119 @@ if {$gates > $gate_limit} {
     error "eco: $gates gates, more than the $gate_limit allowed for the change"
 }
 
+# Status transmitter's reset
+# The request flop takes the AND of the inverted synchronized acknowledge and
+# the core reset. That reset input moves to ahb_hresetn through two spare
+# flops on core_clk. The spare flops have only an inverted output, so a spare
+# inverter follows each, and both flops hold what the RTL's synchronizer
+# holds.
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "eco: net [$net getName] has no driver"
+}
+
+proc source_register {net} {
+    while 1 {
+        set inst [[driver $net] getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] && ![string match INV* $master]} {
+            return [$inst getName]
+        }
+        set net [pin_net $inst A]
+    }
+}
+
+set req_flop [find_inst {u_core_status.u_status_tx.req$_DFFE_PP_}]
+set ack_flop [find_inst {u_core_status.u_status_tx.u_ack_sync.sync_out$_DFF_P_}]
+set req_gate [[driver [pin_net $req_flop D]] getInst]
+if {![string match AND2* [[$req_gate getMaster] getName]]} {
+    error "eco: the request flop's D comes from [[$req_gate getMaster] getName], not an AND2"
+}
+set ack_net [pin_net $ack_flop QN]
+set reset_pin {}
+foreach pin {A B} {
+    set net [pin_net $req_gate $pin]
+    if {$net eq $ack_net} {
+        continue
+    }
+    set origin [source_register $net]
+    if {$origin ne {rst_n$_DFF_P_}} {
+        error "eco: [$req_gate getName]/$pin comes from $origin, not the core reset"
+    }
+    set reset_pin $pin
+}
+if {$reset_pin eq ""} {
+    error "eco: no input of [$req_gate getName] on the core reset"
+}
+
+# The flop that drives the gate is taken nearest to it, the first flop
+# nearest to that one, and each inverter nearest to the middle of its two ends.
+proc middle {a b} {
+    lassign $a x1 y1
+    lassign $b x2 y2
+    list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]
+}
+
+set status_used {}
+lassign [centre $req_gate] gate_x gate_y
+lassign [take_spare flop $gate_x $gate_y] second_flop cluster distance
+lappend status_used [list $second_flop $cluster $distance]
+lassign [centre $second_flop] x y
+lassign [take_spare flop $x $y] first_flop cluster distance
+lappend status_used [list $first_flop $cluster $distance]
+lassign [middle [centre $first_flop] [centre $second_flop]] x y
+lassign [take_spare inv $x $y] first_inverter cluster distance
+lappend status_used [list $first_inverter $cluster $distance]
+lassign [middle [centre $second_flop] [centre $req_gate]] x y
+lassign [take_spare inv $x $y] second_inverter cluster distance
+lappend status_used [list $second_inverter $cluster $distance]
+
+# ahb_hresetn is taken from the net of its buffer tree, before any inverter,
+# that has a pin nearest the first flop.
+set fabric_reset {}
+set best {}
+set nets [list [[$block findBTerm ahb_hresetn] getNet]]
+lassign [centre $first_flop] x y
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lassign [centre $inst] px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set fabric_reset $net
+        }
+        if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend nets [pin_net $inst Y]
+        }
+    }
+}
+puts [format "eco: ahb_hresetn from net %s, %.1f um from the first flop" [$fabric_reset getName] $best]
+
+rewire $first_flop D $fabric_reset
+rewire $first_inverter A [pin_net $first_flop QN]
+set first_stage [new_net "revb_status_reset_stage1"]
+connect_output $first_inverter $first_stage
+rewire $second_flop D $first_stage
+rewire $second_inverter A [pin_net $second_flop QN]
+set status_reset [new_net "revb_status_reset_n"]
+connect_output $second_inverter $status_reset
+rewire $req_gate $reset_pin $status_reset
+lappend new_pins "[$first_inverter getName]/A" "[$second_inverter getName]/A"
+set crossing_pin "[$first_flop getName]/D"
+
+set status_cells [llength $status_used]
+puts "eco: $status_cells spare cells used for the status transmitter's reset"
+if {$status_cells > $gate_limit} {
+    error "eco: $status_cells cells, more than the $gate_limit allowed for the change"
+}
+
 # Routing of the touched nets
 # The incremental global route keeps every other net's guides. Each touched
 # net loses its wire and is routed again from M2 up, so that no M1 shape
@@ -278,6 +397,13 @@ foreach pin $new_pins {
     report_checks -through [get_pins $pin] -path_delay min -scenes fast -digits 1 >> $reports/new_paths_hold.rpt
 }
 
+# ahb_hresetn into the first flop crosses from ahb_hclk, so it has its
+# setup bound and no hold check.
+set crossing [lindex [find_timing_paths -to [get_pins $crossing_pin] -path_delay max -scenes slow] 0]
+set crossing_slack [get_property $crossing slack]
+report_checks -to [get_pins $crossing_pin] -path_delay max -scenes slow -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 >> $reports/new_paths_setup.rpt
+
 # Summary
 set summary [open $eco_dir/eco_top_revb.txt w]
 puts $summary "start $::env(START)"
@@ -287,6 +413,13 @@ foreach entry $used {
     puts $summary [format "spare lane %d %s %s cluster %s %.1f um" $lane [$gate getName] \
         [[$gate getMaster] getName] $cluster $distance]
 }
+puts $summary "status reset spares $status_cells (limit $gate_limit), gate [$req_gate getName]/$reset_pin"
+foreach entry $status_used {
+    lassign $entry cell cluster distance
+    puts $summary [format "spare status %s %s cluster %s %.1f um" [$cell getName] [[$cell getMaster] getName] $cluster $distance]
+}
+puts $summary "register u_status_reset_sync.stage1 [$first_flop getName]"
+puts $summary "register u_status_reset_sync.sync_out [$second_flop getName]"
 puts $summary "nets rerouted [dict size $touched]"
 foreach name [lsort [dict keys $touched]] {
     puts $summary "net $name"
@@ -300,6 +433,11 @@ foreach entry $slacks {
     if {$worst_setup eq "" || $setup < $worst_setup} {
         set worst_setup $setup
     }
+}
+puts $summary [format "crossing %s setup_ss_ps %.1f from %s" $crossing_pin $crossing_slack \
+    [get_full_name [get_property $crossing startpoint]]]
+if {$crossing_slack < $worst_setup} {
+    set worst_setup $crossing_slack
 }
 puts $summary [format "new paths worst setup_ss_ps %.1f" $worst_setup]
 close $summary

@@ -100,9 +100,13 @@ HANDOFF_SDC_DIR := $(BUILD)/handoff_sdc
 BUDGET_PROCEDURE := /opt/signoff/sdc.tcl
 handoff_level = $(patsubst %_rf64,%,$(patsubst %_dual,%,$(patsubst %_fast,%,$(patsubst %_revb,%,$(1)))))
 # The grade's functional constraints are its own, its shift constraints A's.
-# The dual-edge top and the register-file derivative's top take revision
-# A's top constraints, the derivative's partition its own.
-handoff_source = $(or $(wildcard constraints/$(1).$(2).sdc),constraints/$(call handoff_level,$(1)).$(2).sdc)
+# Revision B's top, the dual-edge top and the register-file derivative's top
+# take revision B's top constraints in functional mode and A's in shift mode,
+# the derivative's partition its own.
+HANDOFF_BASE_flim_top_dual = flim_top_revb
+HANDOFF_BASE_flim_top_rf64 = flim_top_revb
+handoff_source = $(or $(wildcard constraints/$(1).$(2).sdc),$(if $(HANDOFF_BASE_$(1)),$(wildcard constraints/$(HANDOFF_BASE_$(1)).$(2).sdc)),\
+  constraints/$(call handoff_level,$(1)).$(2).sdc)
 HANDOFF_FINAL_flim_partition = $(BUILD)/flim_partition/final/flim_partition
 HANDOFF_FINAL_flim_top = $(BUILD)/flim_top/final/flim_top
 HANDOFF_FINAL_flim_partition_revb = $(PARTITION_REVB_FINAL)/flim_partition

@@ -47,7 +47,7 @@ RF64_SETTINGS := \
   ECO_ENABLES_flim_partition=0 \
   FLOW_COMMON='$(FLOW_COMMON) rf64/settings.mk' \
   DESIGN_FILES_flim_partition='$(call design_files,flim_partition_rf64)' \
-  DESIGN_FILES_flim_top='$(call design_files,flim_top_rf64)' \
+  DESIGN_FILES_flim_top='$(call design_files,flim_top_rf64)' FLOW_SDC_flim_top=$(REVB_SDC_FLOW) \
   FLOW_SDC_flim_partition=constraints/flim_partition_rf64.flow.sdc \
   CLASS_SDC_flim_partition=constraints/flim_partition_rf64.func.sdc \
   CHECK_DESIGN_flim_partition=flim_partition_rf64 CHECK_DESIGN_flim_top=flim_top_rf64 \
@@ -144,7 +144,7 @@ RF64_CHECKS := $(RF64_BUILD)/checks
   equivalence-final-rf64-flim_top rf64-generated check-rf64-generated
 checks-rf64: rf64-final
 	$(MAKE) --no-print-directory check-slvt check-flat-timing check-clock-insertion \
-	  checks-scan-shift checks-reset-x CHECKS_BUILD=$(RF64_CHECKS) SRAM_MACRO=fakeregfile_64x64 \
+	  checks-scan-shift checks-reset-x CHECKS_BUILD=$(RF64_CHECKS) SRAM_MACRO=fakeregfile_64x64 FLAT_SDC_func=$(REVB_SDC_FUNC) \
 	  FINAL_NETLIST_flim_top=$(RF64_NETLIST_flim_top) FINAL_NETLIST_flim_partition=$(RF64_NETLIST_flim_partition) \
 	  FINAL_SPEF_flim_top=$(RF64_BUILD)/flim_top/final/flim_top.spef \
 	  FINAL_SPEF_flim_partition=$(RF64_BUILD)/flim_partition/final/flim_partition.spef \

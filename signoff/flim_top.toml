@@ -68,5 +68,10 @@ reason = "request and acknowledge of the two four-phase handshakes, each into a 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_regs.u_cfg_tx.data_held*", "u_core_status.u_status_tx.data_held*"]
-reason = "snapshots held from before the request rises until the acknowledge returns, loaded on the far side only under its synchronized request"
+from = ["u_ahb_regs.u_cfg_tx.data_held*"]
+reason = "configuration snapshot held from before the request rises until the acknowledge returns, loaded in the core only under its synchronized request; a fabric reset drops the request and reloads the snapshot one fabric cycle later, after the core's last sample of the old request at the specified clocks (specification, Protocol models)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_status.u_status_tx.data_held*"]
+reason = "status snapshot held from before the request rises until the acknowledge returns, loaded in the register file only under its synchronized request; in revision A a core reset drops the request and reloads the snapshot while the register file may still take it, a fault that revision A keeps (integration notes, Revisions)"

@@ -72,9 +72,20 @@ from = ["u_ahb_regs.u_cfg_tx.req*", "u_cfg_rx.ack*", "u_core_status.u_status_tx.
 reason = "request and acknowledge of the two four-phase handshakes, each into a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["ahb_hresetn"]
+modes = ["func"]
+reason = "outside pin on ahb_hclk, also taken into core_clk through a two-flop synchronizer that resets the status transmitter"
+
+[[crossing]]
 scheme = "qualified"
-from = ["u_ahb_regs.u_cfg_tx.data_held*", "u_core_status.u_status_tx.data_held*"]
-reason = "snapshots held from before the request rises until the acknowledge returns, loaded on the far side only under its synchronized request"
+from = ["u_ahb_regs.u_cfg_tx.data_held*"]
+reason = "configuration snapshot held from before the request rises until the acknowledge returns, loaded in the core only under its synchronized request; a fabric reset drops the request and reloads the snapshot one fabric cycle later, after the core's last sample of the old request at the specified clocks (specification, Protocol models)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_status.u_status_tx.data_held*"]
+reason = "status snapshot held from before the request rises until the acknowledge returns, through a core reset too, since the transmitter takes the fabric reset; loaded in the register file only under its synchronized request (specification, Protocol models)"
 
 # A drop-in for revision A: the same outline, ports, pins, pin order and pin
 # layers as A's final top, with its own placement and routing.

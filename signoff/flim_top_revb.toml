@@ -31,7 +31,7 @@ lib = { typical = "build/kit/fakeregfile_128x64.lib" }
 
 [[mode]]
 name = "func"
-sdc = ["constraints/flim_top.func.sdc"]
+sdc = ["constraints/flim_top_revb.func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -74,9 +74,20 @@ from = ["u_ahb_regs.u_cfg_tx.req*", "u_cfg_rx.ack*", "u_core_status.u_status_tx.
 reason = "request and acknowledge of the two four-phase handshakes, each into a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["ahb_hresetn"]
+modes = ["func"]
+reason = "outside pin on ahb_hclk, also taken into core_clk through a two-flop synchronizer that resets the status transmitter"
+
+[[crossing]]
 scheme = "qualified"
-from = ["u_ahb_regs.u_cfg_tx.data_held*", "u_core_status.u_status_tx.data_held*"]
-reason = "snapshots held from before the request rises until the acknowledge returns, loaded on the far side only under its synchronized request"
+from = ["u_ahb_regs.u_cfg_tx.data_held*"]
+reason = "configuration snapshot held from before the request rises until the acknowledge returns, loaded in the core only under its synchronized request; a fabric reset drops the request and reloads the snapshot one fabric cycle later, after the core's last sample of the old request at the specified clocks (specification, Protocol models)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_status.u_status_tx.data_held*"]
+reason = "status snapshot held from before the request rises until the acknowledge returns, through a core reset too, since the transmitter takes the fabric reset; loaded in the register file only under its synchronized request (specification, Protocol models)"
 
 # Metal-only: every cell, and every layer through M1, as in revision A's
 # final routed top. Sign-off compares only the routing and cut layers of the
