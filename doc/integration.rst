@@ -56,9 +56,12 @@ Resets
        become ready 134 cycles after the pin is sampled high (interface
        document, section Fixed latencies).
    * - ``ahb_hresetn``
-     - 2 ``ahb_hclk`` cycles
+     - 2 ``ahb_hclk`` cycles in revision A, 4 in revision B
      - Synchronous to ``ahb_hclk``, asserted and released on its edges like
-       any AHB-Lite reset, and timed at the 1.8 ns input budget.
+       any AHB-Lite reset, and timed at the 1.8 ns input budget. In revision
+       B it also reaches a two-flop synchronizer on ``core_clk``, bounded
+       there to one core period after that budget, and ``core_clk`` must run
+       while it is low.
 
 Either reset may be used alone. The interface document lists what each one
 clears.
@@ -218,7 +221,7 @@ doc/generated holds the pin order of each level and the spare map of both
 revisions, written from the final databases by scripts/pin_order.py and
 scripts/spare_map.py.
 
-The two revisions differ in behaviour only, in two places:
+The two revisions differ in behaviour only, in three places:
 
 .. list-table::
    :header-rows: 1
@@ -240,12 +243,29 @@ The two revisions differ in behaviour only, in two places:
      - A pixel with E + L under 16, before saturation, gets lifetime code 0
        (specification, Lifetime arithmetic). The intensity is unchanged.
      - 3 ``NAND4xp25``, 1 ``NOR4xp25`` and 1 ``AO22x1`` a lane: 10 gates
+   * - 3
+     - ``flim_top``
+     - The core's status transmitter takes the fabric reset, synchronized to
+       ``core_clk``, instead of the core reset (specification, Register file
+       and crossings). During a core reset the status registers read the
+       core's reset state within the status bound, and the register file
+       never takes a snapshot that is still settling. Revision A keeps the
+       fault: during a core reset its status registers keep the values from
+       before it, and a core reset that starts while the register file is
+       taking a snapshot can tear it. After a fabric reset revision B's
+       status registers read 0 for up to 4 ``ahb_hclk`` cycles, revision
+       A's can read values from before the reset for 9. The minimum
+       ``ahb_hresetn`` low time is 4 cycles in revision B and 2 in A, and
+       the configuration bound 20 cycles in B and 17 in A (interface
+       document, sections Resets and Fixed latencies).
+     - 2 spare ``SDFHx1`` flops and 2 spare ``INVx1``: 4 cells, and one
+       input of the request flop's gate moved
 
-No register, field or reset value differs. Each change's script reports the
-spares it used and stops at more than 30 gates. The gate counts are from
-those reports (run records Revision B of the partition on the routed
-database, section The stage, and Revision B at the top: low-count pixels
-invalid, section Rewire).
+No register or field differs, and no reset value. Each change's script
+reports the spares it used and stops at more than 30 gates. The gate counts
+are from those reports (run records Revision B of the partition on the
+routed database, section The stage, Revision B at the top: low-count pixels
+invalid, section Rewire, and Status crossing under a core reset).
 
 To rebuild a revision from a clean checkout:
 

@@ -36,7 +36,8 @@ Clocks and resets
    * - ``ahb_hresetn``
      - fabric reset, active low
      - Asserted and released on ``ahb_hclk`` edges, as AHB-Lite requires.
-       Minimum low time 2 ``ahb_hclk`` cycles.
+       Minimum low time 2 ``ahb_hclk`` cycles in revision A and 4 in
+       revision B, whose ``core_clk`` must also run while it is low.
    * - ``scan_mode``, ``scan_en``
      - test
      - Held at 0 in functional operation.
@@ -203,10 +204,12 @@ forwarding makes the outcome the same as if each operation completed before
 the next one read the word. A bank's slots are taken in the order the
 detections entered its queue, with sweep commands taking priority.
 
-Without contention a detection taken at edge n issues at edge n+2 and is
-written to the SRAM at edge n+5. A sweep command taken by the partition at
-edge s issues at edge s+1. Relative to the sweep command of its word, a
-detection taken at edge n is therefore counted as follows.
+A detection is without contention when it enters its bank's queue at edge n+1
+as its only entry and no sweep command for another word of that bank is
+sampled at edge n+1. Without contention a detection taken at edge n issues at
+edge n+2 and is written to the SRAM at edge n+5. A sweep command taken by the
+partition at edge s issues at edge s+1. Relative to the sweep command of its
+word, a detection taken at edge n is therefore counted as follows.
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +232,8 @@ of 16 (derived in the specification, section Bank queues and grants). A detectio
 with the sweep of its word is lost in revision A (erratum 1) and counted into
 the next frame in revision B. Every merge is counted in ``MERGE_COUNT``, so
 the counts in the two frames around a sweep slot plus the merges of that word
-add up to the detections taken, in both revisions.
+add up to the detections taken in revision A. In revision B the two frames
+alone do.
 
 The sweep command of beat k reaches its partition 28 edges before the beat is
 transferred, when ``axis_tready`` has been high since the frame started. The
@@ -264,15 +268,16 @@ Frame control
 exposure and read the frame. It is accepted when ``frm_busy`` is 0 and
 ``CTRL.START_EN`` is 1 at that edge. Otherwise it is ignored, and if
 ``START_EN`` is 1 the ignored request raises ``frm_overrun`` for one cycle and
-increments ``OVERRUN_COUNT``. A request with ``START_EN`` at 0 is dropped
-without an overrun. A request held high for several cycles is one accepted
-start followed by overruns.
+increments ``OVERRUN_COUNT``. ``frm_overrun`` is high in the cycle after the
+edge that sampled the ignored request. A request with ``START_EN`` at 0 is
+dropped without an overrun. A request held high for several cycles is one
+accepted start followed by overruns.
 
 ``frm_busy`` rises in the cycle after an accepted ``frm_start`` and stays high
 until the last beat of that frame has been transferred on the stream. It is
-also high from the start of a core reset until every partition has finished
-its clear. A new frame therefore never starts while the lifetime lanes still
-hold words of the previous one.
+also high from edge e0+7 after ``core_rst_n`` falls until every partition has
+finished its clear (e0 as in `Fixed latencies`_). A new frame therefore never
+starts while the lifetime lanes still hold words of the previous one.
 
 An accepted ``frm_start`` takes the core's copy of the configuration (the gate
 spacing as K, see `Register file`_) for the whole frame, and starts 8,192 sweep
@@ -313,7 +318,9 @@ Code 0 means no estimate and 65535 a saturated lifetime.
 beat, ``axis_tuser`` and ``axis_tlast`` hold. Sweep commands are issued only
 against free places in the output buffer, so holding ``axis_tready`` low for
 any time stalls the sweep and drops nothing. With ``axis_tready`` held high,
-the 8,192 beats of a frame leave on 8,192 consecutive edges.
+the 8,192 beats of a frame leave on 8,192 consecutive edges. Once
+``axis_tready`` has been high for 64 edges after a stall, a beat leaves on
+every edge until the frame's last beat.
 
 Register file
 -------------
@@ -369,12 +376,12 @@ of an OKAY read. Bits not listed read 0 and are ignored on write.
      - ``OVERRUN_COUNT``
      - RO
      - 0
-     - Ignored ``frm_start`` requests, as above
+     - Ignored ``frm_start`` requests, as above, 32-bit, wraps
    * - 0x018
      - ``MERGE_COUNT``
      - RO
      - 0
-     - Sweep slots that carried a merged detection
+     - Sweep slots that carried a merged detection, 32-bit, wraps
    * - 0x01C
      - ``EVENT_COUNT``
      - RO
@@ -384,9 +391,24 @@ of an OKAY read. Bits not listed read 0 and are ignored on write.
 ``FRAME_COUNT``, ``OVERRUN_COUNT``, ``MERGE_COUNT``, ``EVENT_COUNT``,
 ``BUSY`` and ``INIT_DONE`` are counted in the core domain, cleared by the core
 reset only, and read through the status crossing, so a read returns a value
-that was current a bounded time earlier (see `Fixed latencies`_). Their
-register copy is cleared by the fabric reset until the next status transfer
-arrives. ``STATUS`` reads 0x4 (``CFG_PENDING``) just after a fabric reset.
+that was current a bounded time earlier (see `Fixed latencies`_). In revision
+B the bound holds during a core reset too, so reads then return the core's
+reset state: the four counters 0, ``BUSY`` 1 and ``INIT_DONE`` 0. In revision
+A the status crossing stops while the core is in reset, and reads return the
+last values from before the reset until it ends.
+
+After a fabric reset, revision B's register copy reads 0 until the first
+status transfer arrives, so a read whose address phase is in the first 4
+``ahb_hclk`` cycles after ``ahb_hresetn`` is sampled high can return 0 for
+the counters and ``STATUS`` 0x4. Revision A takes the snapshot that the core
+is holding, which can be from before the reset, so a read whose address phase
+is in the first 9 ``ahb_hclk`` cycles after ``ahb_hresetn`` is sampled high
+can return older values.
+
+``CFG_PENDING`` is 1 in a read right after a write to ``CTRL`` or ``GATE_DT``
+and just after a fabric reset, and 0 once 40 ``ahb_hclk`` cycles have passed
+since the last such write and the release of both resets. While the core is in
+reset it can stay 1.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -421,13 +443,17 @@ Resets
        configuration returns to its defaults (``START_EN`` 1, K 11,818,500)
        and the register file then sends its current values again without
        software action. ``FRAME_COUNT``, ``OVERRUN_COUNT``, ``MERGE_COUNT``
-       and ``EVENT_COUNT`` return to 0. Registers written by software keep
-       their values.
+       and ``EVENT_COUNT`` return to 0, and in revision B reads show them at
+       0 within the status bound while the reset lasts. Registers written by
+       software keep their values.
    * - Fabric reset alone
      - Every register returns to its reset value, and the register file then
        sends the reset values to the core, whose copy becomes the defaults.
-       Counting, sweep and stream go on undisturbed. The counters read 0
-       until the next status transfer arrives, then their core values.
+       Counting, sweep and stream go on undisturbed. In revision B the
+       counters and flags read 0 for up to 4 ``ahb_hclk`` cycles after the
+       release, then their core values. In revision A they can show values
+       from before the reset for 9 ``ahb_hclk`` cycles after the release,
+       then their core values.
    * - Both together, in any order or overlap
      - As a core reset, with the registers at their reset values.
 
@@ -439,8 +465,10 @@ while the logic behind the port is in reset. Transfers completed before that
 edge are lost with the rest of the state. After release, each partition clears
 its 1,024 words, 128 cycles with all eight banks in parallel, with
 ``evt_ready`` low, and only then raises ``evt_ready``. A ``frm_start`` in that
-time is ignored as an overrun because ``frm_busy`` is high. While the internal
-reset is asserted, ``frm_start`` is ignored without an overrun.
+time is ignored as an overrun because ``frm_busy`` is high. A ``frm_start``
+sampled from e0+6 after ``core_rst_n`` falls until e0+5 after it rises is
+ignored without an overrun (e0 and the synchronizer's extra edge as in
+`Fixed latencies`_).
 
 The fabric reset is the synchronous reset of every ``ahb_hclk`` flop with no
 synchronizer. A transfer whose address phase is in the first cycle after
@@ -450,11 +478,14 @@ The minimum lengths cover the crossings as well as the pipelines. A core reset
 must last until the fabric side's synchronizers have seen the core's
 handshake signals fall, which takes up to four ``ahb_hclk`` cycles, and a
 fabric reset must last two ``ahb_hclk`` cycles for the same reason in the
-other direction. With shorter resets the register file can take a status
-snapshot while it is still settling, or miss the one that asks it to resend
-the configuration (see the specification, section Protocol models). Resets at
-exactly the minimum length, alone, together and in any phase of a crossing
-transfer, are legal and must leave the copies agreeing within the
+other direction. In revision B the fabric reset also returns the core's
+status transmitter to idle, through a synchronizer on ``core_clk``, and the
+register file must see its request fall before it leaves reset, which takes
+four ``ahb_hclk`` cycles. With shorter resets the register file can take a
+status snapshot while it is still settling, or miss the one that asks it to
+resend the configuration (see the specification, section Protocol models).
+Resets at exactly the minimum length, alone, together and in any phase of a
+crossing transfer, are legal and must leave the copies agreeing within the
 configuration bound.
 
 Where requests meet
@@ -477,7 +508,8 @@ Where requests meet
        themselves is free, because counting commutes.
    * - Queue has fewer free entries than lanes requesting it
      - Entries are granted round robin among the requesting lanes, starting
-       just past the lane granted last. A waiting lane keeps its head and
+       just past the lane granted last. After a core reset every bank's
+       round robin starts at local lane 0. A waiting lane keeps its head and
        lowers ``evt_ready`` only when its skid entry is also full. No lane
        waits more than three grants to others, and no detection waits more
        than W cycles beyond its uncontended issue edge.
@@ -664,8 +696,12 @@ add one edge.
    * - Configuration bound: from the later of the last configuration write's
        data phase and the release of both resets, until the core's copy
        equals the registers
-     - 17 ``ahb_hclk`` cycles (68 ns)
+     - 17 ``ahb_hclk`` cycles (68 ns) in revision A, 20 (80 ns) in
+       revision B
    * - Configuration write to the core's copy with no transfer in flight
      - about 7 ns
-   * - Status bound: age of a counter or flag read on AHB-Lite
+   * - Status bound: age of a counter or flag read on AHB-Lite, counted to
+       the edge that samples the read's address phase, except in the first
+       9 (revision A) or 4 (revision B) ``ahb_hclk`` cycles after a fabric
+       reset and, in revision A, while the core is in reset
      - 60 ns

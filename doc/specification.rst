@@ -120,8 +120,9 @@ Bank queues and grants
 Each bank has a conflict queue of ``QUEUE_DEPTH`` entries, legal from 4 to
 16. The plan sized it at 8, and the RTL's default is 16. When a queue has fewer free entries than lanes requesting
 it, the entries are granted round robin among the requesting lanes, starting
-just past the last lane granted. A lane that is not granted keeps its head in
-the slice, and its ``evt_ready`` falls only when the skid entry fills too.
+just past the last lane granted. After a core reset every bank's round robin
+starts at local lane 0. A lane that is not granted keeps its head in the
+slice, and its ``evt_ready`` falls only when the skid entry fills too.
 Fixed-priority grants would let one busy lane starve another for as long as
 it kept sending, so a detection's frame could not be bounded.
 
@@ -218,8 +219,10 @@ increment enable. The enable of each bank is one net:
 
 Change 1 is therefore one rewire per bank inside the one-cycle loop, eight
 nets and a few spare gates in the partition. Merges are flagged on
-``swp_merge`` and counted in ``MERGE_COUNT`` in both revisions, so a
-testbench can check that counts in, merges lost and counts out balance.
+``swp_merge`` and counted in ``MERGE_COUNT`` in both revisions. In revision A
+a testbench can check that counts in, merges lost and counts out balance. In
+revision B the merged detection is in the next frame's count, so counts in and
+counts out balance without the merges.
 
 Readout and stream
 ------------------
@@ -294,10 +297,10 @@ testbench each implement it from this section.
      - 0 if invalid, else q
 
 The table entry is taken at the middle of each mantissa interval, so the
-error of lg is at most half an interval, about 0.0028 in log2 units. A
-saturated count is invalid because it gives a lifetime that looks valid but
-is wrong. Code 0 means no estimate. A valid pixel can also give q = 0 when dt
-is very small, which reads the same.
+error of lg is at most half an interval, up to 0.0056 in log2 units at the
+bottom of an octave (x = 129). A saturated count is invalid because it gives a
+lifetime that looks valid but is wrong. Code 0 means no estimate. A valid
+pixel can also give q = 0 when dt is very small, which reads the same.
 
 The invalid flag and the intensity are formed in the lane's first stage, side
 by side, so revision B's test of intensity bits 15 to 4 for zero (change 2)
@@ -363,11 +366,11 @@ used to give 2,940 ps against a true 2,102 ps for the unsaturated counts.
 Error against double precision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``model/lifetime_error.py`` compares the code with dt / ln(E/L) in double
-precision over a grid of every count from 1 to 1,024 and 600 logarithmically
-spaced counts up to 65,534, for every pair with E > L, at ten gate spacings
-from 50 ps to 65,535 ps (12.4 million points, codes 0 and 65535 left out).
-Its output:
+``model/lifetime_error.py`` (``make lifetime-error``) compares the code with
+dt / ln(E/L) in double precision. It first takes a grid of every count from 1
+to 1,024 and 600 logarithmically spaced counts up to 65,534, for every pair
+with E > L, at ten gate spacings from 50 ps to 65,535 ps (12.4 million points,
+codes 0 and 65535 left out). Its output on that grid:
 
 .. list-table::
    :header-rows: 1
@@ -393,9 +396,26 @@ The large errors of the whole range come from E/L close to 1, where D is a few
 units and the table's rounding is a large part of it (the worst point is
 E = 35,826, L = 35,332 at dt = 200 ps, code 28,139 against 14,404 ps), and
 from codes of a few ps at the smallest gate spacings, where the integer code
-itself is the limit. Both lie far outside a useful gate setting. In the usual
-range the error stays under 1.4%, below the shot noise of a pixel with fewer
-than about 5,000 late counts.
+itself is the limit. Both lie far outside a useful gate setting.
+
+The second row, the usual range, gives the grid's figure of 1.37%, and the
+grid leaves out most pairs of counts. The script therefore also covers every
+pair of counts in the usual range (L >= 16, E up to 65,534, codes 100 to
+65,534) at every gate spacing from 1 ps to 65,535 ps. The code depends on E and L only through
+lg(E) and lg(L), and each table value is taken by a run of consecutive counts.
+For one pair of table values the code is fixed, so the error is largest at the
+smallest or the largest ratio E/L that the two runs give inside the usual
+range, and those two points stand for the whole pair. On counts up to 4,096
+the script checks this against every pair of counts, for each pair of table
+values. The run takes about three minutes on one core.
+
+Over every pair of counts in that range the largest error is 2.3%
+(E = 33,024, L = 19,967 at dt = 52 ps, code 101 against 103.35 ps), and 1.44%
+for dt of 1,000 ps and more (E = 32,768, L = 19,839 at dt = 1,005 ps). Both
+points lie at tau close to 2 dt, where D is smallest and the table's rounding
+weighs most. The first is below the shot noise of a pixel with fewer than
+about 1,900 late counts, and the second below that of a pixel with fewer than
+about 4,800.
 
 Register file and crossings
 ---------------------------
@@ -416,16 +436,31 @@ data. A write during a transfer marks the configuration dirty and it is sent
 next, so back-to-back writes can never tear a snapshot. The status crossing
 sends a new snapshot as soon as the previous one completes.
 
-Each domain's reset returns its own half of each handshake to idle. The
-synchronizer of the far side's handshake signal has no reset, so a side that
-was reset sees the other side's real state and never starts a transfer into a
-stale acknowledge. After either reset the configuration is sent again:
+The fabric reset returns the register file's halves of both handshakes to
+idle, and the core reset the core's configuration receiver. The core's status
+transmitter differs between the revisions. In revision B it takes the fabric
+reset, through a two-flop synchronizer of ``ahb_hresetn`` on ``core_clk``, and
+the core reset leaves it running. A transfer that is in flight when the core
+enters reset then completes with the snapshot it holds, and the snapshots
+that follow carry the core's reset state, so the register file shows the
+cleared counters during a long core reset. In revision A the core reset
+returns the transmitter to idle. Its request falls in mid-transfer and, since
+the snapshot loads whenever the request and the synchronized acknowledge are
+both low, the held data reloads at every edge of the reset. The register file
+can then take a snapshot that changed less than a core period earlier, and it
+gets no snapshot until the reset ends, so reads show the last values from
+before it. Revision A keeps this fault.
+
+The synchronizer of the far side's handshake signal has no reset, so a side
+that was reset sees the other side's real state and never starts a transfer
+into a stale acknowledge. After either reset the configuration is sent again:
 
 * A fabric reset sets the configuration dirty, so the reset values are sent.
-* A core reset sets a flag in the core's first status snapshot. The register
-  file keeps the flag in its copy of the status and marks the configuration
-  dirty when it takes the next snapshot, so it sends its current values one
-  status transfer after the flagged one arrives.
+* A core reset sets a flag in the core's status snapshots, up to the first
+  one loaded after the reset ends. The register file keeps the flag in its
+  copy of the status and marks the configuration dirty when it takes the
+  next snapshot, so it sends its current values one status transfer after a
+  flagged one arrives.
 
 So after both resets end, the core's copy equals the registers without any
 software action. Every crossing path has a ``set_max_delay`` of one core
@@ -438,13 +473,32 @@ no transfer in flight a write reaches the core's copy in one ``ahb_hclk``
 cycle plus three or four ``core_clk`` cycles, about 7 ns in simulation. The
 worst case is a core reset, where the flagged status snapshot has to arrive,
 the next status transfer has to complete, and a configuration transfer
-already in flight has to finish before the resend. The crossing model below
-finds that the copies agree 15 ``ahb_hclk`` cycles after the later of the last
-write and the release of both internal resets, and not always after 14. The
-core's internal reset is released five ``core_clk`` cycles after its pin, so
-the interface document states 17 ``ahb_hclk`` cycles (68 ns) from the pins.
+already in flight has to finish before the resend. In revision B a status
+transfer that is in flight when a short core reset starts completes first, so
+the flagged snapshot can be loaded only after the release. The crossing model
+below finds that the copies agree 18 ``ahb_hclk`` cycles after the later of
+the last write and the release of both internal resets in revision B, and not
+always after 17. Revision A's figure, 15 cycles, comes from the model as it
+stood before it followed the reload in a core reset. The core's internal
+reset is released five ``core_clk`` cycles after its pin, so the interface
+document states 20 ``ahb_hclk`` cycles (80 ns) for revision B and 17 (68 ns)
+for revision A from the pins. ``CFG_PENDING`` clears 32 ``ahb_hclk`` cycles
+after that point in revision B and not always after 31, inside the 40 cycles
+from the pins that the interface document gives. Revision A's model stops at
+its torn status snapshot before it reaches that bound, so no model run
+confirms the 40 cycles for revision A.
+
 A status value read on AHB-Lite is at most one full transfer plus one
-delivery old, 60 ns.
+delivery old, 60 ns. In revision B this holds in a core reset too: the model
+finds the cleared counters in the register file's copy 12 ``ahb_hclk`` cycles
+after the core clears them, and not always after 11. After a fabric reset the
+copy holds its reset value until the first snapshot arrives, which the model
+bounds at the fifth ``ahb_hclk`` edge after the release (it fails at the
+fourth). In revision A, whose transmitter ignores the fabric reset, the
+register file takes the snapshot that the core held through the reset, which
+can be older. The model's revision A, under fabric resets alone, shows a
+current snapshot only from the tenth edge after the release (it fails at the
+ninth).
 
 Resets
 ------
@@ -471,16 +525,19 @@ is timed like any other.
 
 Inside the core one reset edge would clear every control flop, because the
 data registers without reset are always overwritten before they are used, and
-four cycles would cover the synchronizer. The crossings need more. The core's
-status request and the fabric's view of it pass through the fabric's
-synchronizer, which needs up to three ``ahb_hclk`` edges, one of them for a
-late resolution, to show that the request has fallen. If the core leaves
-reset before that, it loads a new snapshot while the fabric still sees the old
-request high, and the fabric takes the new snapshot in the cycle its data is
-still settling. The crossing model finds this with a core reset of 14 internal
-edges and passes with 15. The minimum low time of ``core_rst_n`` is therefore
-20 ``core_clk`` cycles, which keeps 15 internal edges after the synchronizer
-has taken one off, with about a fabric cycle to spare.
+four cycles would cover the synchronizer. The crossings need more. In
+revision A the core reset drops the status request, and the fabric's
+synchronizer needs up to three ``ahb_hclk`` edges, one of them for a late
+resolution, to show that it has fallen. If the core leaves reset before that,
+it loads a new snapshot while the fabric still sees the old request high, and
+the fabric takes the new snapshot in the cycle its data is still settling.
+The first crossing model found this with a core reset of 14 internal edges
+and passed with 15. The minimum low time of ``core_rst_n`` is therefore 20
+``core_clk`` cycles, which keeps 15 internal edges after the synchronizer
+has taken one off, with about a fabric cycle to spare. Revision B keeps the
+same minimum. Its status transmitter ignores the core reset, but with 14
+internal edges the configuration resend can finish later than the 18-cycle
+bound of revision B.
 
 After release, each partition writes zero to all 128 words of its eight banks
 in parallel, 128 cycles, then raises ``init_done``. Its lanes stay not ready
@@ -488,11 +545,18 @@ until then, and ``frm_busy`` stays high until every partition is done.
 
 ``ahb_hresetn`` follows the AHB convention. It is asserted and released on
 ``ahb_hclk`` edges, meets the 1.8 ns input budget, and is used directly as
-the synchronous reset of every fabric flop. Its minimum low time is 2
-``ahb_hclk`` cycles, which the crossing model needs for the same reason in the
-other direction: a one-cycle fabric reset lets the core reload a status
-snapshot while the fabric's synchronizer still shows the old request. Because
-the fabric reset has no synchronizer, a transfer in the first cycle after
+the synchronous reset of every fabric flop. In revision A its minimum low
+time is 2 ``ahb_hclk`` cycles, which the crossing model needs for the same
+reason in the other direction: a one-cycle fabric reset lets the core reload
+a status snapshot while the fabric's synchronizer still shows the old
+request. In revision B it also reaches the core's status transmitter, through
+a two-flop synchronizer on ``core_clk``, which drops the request two or three
+core edges after the pin falls. The register file's synchronizer must show
+that fall before the register file leaves reset, since the transmitter
+reloads its snapshot while it is held in reset. The crossing model fails with
+3 cycles and passes with 4, so revision B's minimum is 4 ``ahb_hclk``
+cycles, and ``core_clk`` must run during a fabric reset. Because the fabric
+reset has no synchronizer in the fabric, a transfer in the first cycle after
 release is served normally.
 
 A reset of one domain alone leaves the other domain running. The interface
@@ -1463,10 +1527,12 @@ minutes. One thread keeps the search breadth first, so that a run
 repeats exactly and revision A's model reports its shortest error trace; on
 four threads the search order varied and revision A's model sometimes
 stopped first at the sweep assertion of a later sweep of the same word.
-Both models finish in seconds, so neither had to be cut down. What they
-leave out was chosen, and is listed below. The states and times in the
-table are from ``make model`` on one thread on the build machine, at the
-commit that set the single thread.
+Both models finish well inside that limit, so neither had to be cut down.
+What they leave out was chosen, and is listed below. The states and times of
+the bank pipeline are from ``make model`` at the commit that set the single
+thread, those of the crossing from ``make model`` at the commit that made
+the crossing model follow the status transmitter's reset, both on one
+thread on the build machine.
 
 .. list-table::
    :header-rows: 1
@@ -1485,10 +1551,18 @@ commit that set the single thread.
      - no error
      - 175,936
      - 6 s
-   * - Configuration and status crossing
+   * - Crossings, revision A
+     - status snapshot taken while it settles (expected), in a core reset
+     - 15,123
+     - under 1 s
+   * - Crossings, revision A under fabric resets alone
+     - no error, with reads current from the tenth edge after the release
+     - 170,702
+     - 4 s
+   * - Crossings, revision B
      - no error
-     - 403,440
-     - 5 s
+     - 3,291,532
+     - 120 s
 
 Bank pipeline
 ~~~~~~~~~~~~~
@@ -1539,30 +1613,55 @@ Every fabric period holds four or five core edges, as 4.0 ns and 0.96 ns
 give, and the first flop of every synchronizer may resolve a change one edge
 late. Held data settles within one core period of being loaded, as the
 ``set_max_delay`` on the crossing paths ensures, so a capture on the first
-receiving edge after a load is torn. The model checks that neither side ever
-takes torn data, that no request rises again before the receiver has seen it
-fall (which would lose a snapshot), that the core's copy equals the register
-15 ``ahb_hclk`` cycles after the last write and the release of both resets,
-and that the copies can always come to agree.
+receiving edge after a load is torn. As in the RTL, each transmitter loads
+its snapshot whenever its request and its synchronized acknowledge are low,
+in its own reset too. A constant selects the revision: in revision A the core
+reset holds the status request low, in revision B the core's view of the
+fabric reset through its synchronizer does.
+
+The model checks that neither side ever takes torn data, that no request
+rises again before the receiver has seen it fall (which would lose a
+snapshot), that the core's copy equals the register 18 ``ahb_hclk`` cycles
+after the last write and the release of both resets, that ``CFG_PENDING``
+is clear 32 cycles after them, that the register file's copy shows the
+cleared counters 12 cycles after a core reset clears them, that it holds a
+snapshot loaded after the last fabric reset from the fifth edge after the
+release and never one from before it, and that the copies can always come
+to agree. ``make model`` runs revision B as it stands, revision A, which
+must fail on the torn status snapshot, revision A under fabric resets alone,
+and revision B with each bound one cycle tighter and with a three-cycle
+fabric reset, each of which must fail.
 
 The model makes these choices:
 
 * The value has two states, which is enough to tell which write arrived.
-* The status data is the fresh-reset flag alone, because the counters never
-  steer the handshake.
+* The status data is the fresh-reset flag and one bit that tells whether the
+  counters were at their reset state when the snapshot was loaded, because
+  the counters never steer the handshake.
+* Ghost flags mark a snapshot loaded before the last fabric reset was
+  asserted and the age of a core reset, in fabric edges, for the bounds
+  above.
 * The register file acts on the flag held in its status copy, as the RTL does,
   which delays the resend by one status transfer.
 * Reset lengths are counted in each domain's own edges, so a core reset of
   N cycles at the pin is N - 1 internal edges at worst.
 
-With the four-cycle core reset first planned, the model fails: the core
-leaves reset while the fabric's synchronizer still shows the status request
-from before the reset, the core loads a new snapshot, and the register file
-takes it on the next ``ahb_hclk`` edge while it settles. The same case fails
-at 14 internal edges and passes at 15, which is where the minimum of 20
-``core_clk`` cycles comes from. A one-cycle fabric reset fails the same way
-in the other direction, and two cycles pass. The agreement bound fails at 14
-``ahb_hclk`` cycles and passes at 15.
+With the four-cycle core reset first planned, the first version of the
+model failed: the core left reset while the fabric's synchronizer still
+showed the status request from before the reset, the core loaded a new
+snapshot, and the register file took it on the next ``ahb_hclk`` edge while
+it settled. The same case failed at 14 internal edges and passed at 15, which
+is where the minimum of 20 ``core_clk`` cycles comes from, and a one-cycle
+fabric reset failed the same way in the other direction. That version left
+the status snapshot alone during a core reset, unlike the RTL. Once the
+model reloads it as the RTL does, revision A fails at any reset length: the
+core reset drops the request while the register file has already sampled
+it, the snapshot reloads with the reset state, and the register file takes it
+less than a core period later. Revision B passes, and its limits are the
+least that do: a three-cycle fabric reset fails on a torn snapshot, because
+the register file leaves reset while its synchronizer still shows a request
+that the transmitter has dropped, and the agreement, ``CFG_PENDING``, core
+reset and fabric reset bounds each fail one cycle tighter.
 
 Each counterexample is a testbench case:
 
@@ -1572,7 +1671,14 @@ Each counterexample is a testbench case:
 * a core reset of exactly 20 cycles starting just after a status snapshot is
   loaded, alone and overlapping a fabric reset,
 * a fabric reset of exactly two cycles during a status transfer,
-* a check of the configuration 17 ``ahb_hclk`` cycles after each of these.
+* a check of the configuration 17 ``ahb_hclk`` cycles after each of these,
+* in revision B, reads of every counter and of ``STATUS`` through six core
+  resets of 1,000 cycles, each from 60 ns after the reset takes effect, and
+  400 core resets of 20 cycles at random points of the status crossing, with
+  a check in the register file that every snapshot it takes has been
+  unchanged for a core period (``make bench-revb-status``, and the same test
+  without the repair, where both checks fail, ``make
+  bench-revb-status-case``).
 
 Reference model
 ---------------

@@ -1,4 +1,4 @@
-# Protocol models, run outside CI
+# Protocol models and the lifetime error, run outside CI
 
 RUMUR ?= rumur
 MODEL_CC ?= gcc
@@ -104,3 +104,8 @@ model-crossing-limits: $(foreach variant,fabric3 quiet17 status11 release4 pendi
 	$(call crossing_fails,release4,invariant "reads after a fabric reset show a current snapshot" failed)
 	$(call crossing_fails,pending31,invariant "CFG_PENDING clears within its bound" failed)
 
+# Lifetime code against double precision, on the grid and over every pair of
+# counts in the usual range. About three minutes on one core.
+.PHONY: lifetime-error
+lifetime-error:
+	python3 model/lifetime_error.py
