@@ -10,6 +10,9 @@ DEF_B_flim_partition = $(PARTITION_REVB_FINAL)/flim_partition.def
 DEF_B_flim_top = $(REVB_DIR)/final/flim_top.def
 REVB_CHANGE_flim_partition := 1
 REVB_CHANGE_flim_top := 2
+# The top's change 3 takes the spares that its ECO summary lists for the
+# status transmitter's reset.
+REVB_OTHER_CHANGES_flim_top = $(shell awk '/^spare status /{print "--change-of " $$3 "=3"}' $(REVB_DIR)/eco/eco_top_revb.txt)
 # The top's final DEF target does not wait for its hold repair, but B's
 # DEFs, made from A's final databases, do.
 HANDOFF_DEFS = $(foreach level,$(HANDOFF_LEVELS),$(DEF_A_$(level)) $(DEF_B_$(level)))
@@ -18,7 +21,7 @@ HANDOFF_DEFS = $(foreach level,$(HANDOFF_LEVELS),$(DEF_A_$(level)) $(DEF_B_$(lev
 
 # $(1) level, $(2) folder
 spare_map = $(PYTHON) scripts/spare_map.py --def-a $(DEF_A_$(1)) --def-b $(DEF_B_$(1)) \
-  --change $(REVB_CHANGE_$(1)) -o $(2)/$(1)_spares.tsv
+  --change $(REVB_CHANGE_$(1)) $(REVB_OTHER_CHANGES_$(1)) -o $(2)/$(1)_spares.tsv
 pin_table = $(PYTHON) scripts/pin_order.py $(DEF_A_$(1)) --compare $(DEF_B_$(1)) -o $(2)/$(1)_pins.tsv
 
 # $(1) table suffix, $(2) target that writes the committed tables

@@ -90,19 +90,19 @@ flim_top_dual,bench_merges,64
 flim_top_dual,bench_pinned_events_per_cycle,3.9377
 flim_top_dual,bench_random_valid_pixels,253
 flim_top_dual,bench_readout_cycles,8192
-flim_top_dual,cell_area_um2,3672.64
+flim_top_dual,cell_area_um2,3670.5
 flim_top_dual,core_area_um2,95740.4
 flim_top_dual,die_area_um2,97081.8
-flim_top_dual,excepted_endpoints,1066
-flim_top_dual,exceptions,12
-flim_top_dual,hold_slack_ns,0.011245
-flim_top_dual,max_delays_ns,10.9615
+flim_top_dual,excepted_endpoints,1071
+flim_top_dual,exceptions,13
+flim_top_dual,hold_slack_ns,0.01127
+flim_top_dual,max_delays_ns,13.7231
 flim_top_dual,period_ns,0.961538
-flim_top_dual,power_mw,272.436
-flim_top_dual,setup_slack_ns,0.014139
-flim_top_dual,synth_cells,17788
-flim_top_dual,timed_endpoints,28481
-flim_top_dual,wire_length_um,193126
+flim_top_dual,power_mw,272.437
+flim_top_dual,setup_slack_ns,0.023528
+flim_top_dual,synth_cells,17783
+flim_top_dual,timed_endpoints,28491
+flim_top_dual,wire_length_um,196235
 flim_top_fast,bench_events_per_cycle,32
 flim_top_fast,bench_low_count_pixels,220
 flim_top_fast,bench_merges,64
@@ -131,16 +131,16 @@ flim_top_revb,bench_readout_cycles,8192
 flim_top_revb,cell_area_um2,3748.08
 flim_top_revb,core_area_um2,102002
 flim_top_revb,die_area_um2,103716
-flim_top_revb,excepted_endpoints,1066
-flim_top_revb,exceptions,12
-flim_top_revb,hold_slack_ns,0.011422
-flim_top_revb,max_delays_ns,10.9615
+flim_top_revb,excepted_endpoints,1071
+flim_top_revb,exceptions,13
+flim_top_revb,hold_slack_ns,0.0114
+flim_top_revb,max_delays_ns,13.7231
 flim_top_revb,period_ns,0.961538
 flim_top_revb,power_mw,272.878
-flim_top_revb,setup_slack_ns,0.017374
-flim_top_revb,synth_cells,17788
-flim_top_revb,timed_endpoints,28484
-flim_top_revb,wire_length_um,230152
+flim_top_revb,setup_slack_ns,0.017317
+flim_top_revb,synth_cells,17783
+flim_top_revb,timed_endpoints,28488
+flim_top_revb,wire_length_um,230184
 flim_top_rf64,bench_events_per_cycle,32
 flim_top_rf64,bench_low_count_pixels,225
 flim_top_rf64,bench_merges,64

@@ -124,6 +124,8 @@ def main():
     parser.add_argument("--def-a", required=True, help="revision A's final DEF")
     parser.add_argument("--def-b", required=True, help="revision B's final DEF")
     parser.add_argument("--change", required=True, help="revision B change made at this level")
+    parser.add_argument("--change-of", action="append", default=[], metavar="SPARE=CHANGE",
+                        help="another change that uses this spare; a spare named here must be used")
     parser.add_argument("--spares", default="flow/spares.tcl", help="script that defines the spare types")
     parser.add_argument("--names", nargs=2, default=["revision A", "revision B"], metavar=("A", "B"),
                         help="names of the two layouts in messages and the header")
@@ -140,6 +142,12 @@ def main():
         sys.exit(f"spare map: {error}")
 
     errors = []
+    other_change = {}
+    for entry in args.change_of:
+        name, _, change = entry.partition("=")
+        if not name or not change:
+            sys.exit(f"spare map: cannot read --change-of {entry}")
+        other_change[name] = change
 
     # Revision A: every spare input on its cluster's tie net
     for key, members in clusters.items():
@@ -168,6 +176,7 @@ def main():
 
     rows = []
     used = {}
+    changes = {}
     for key in sorted(clusters):
         members = clusters[key]
         tie_net = f"{members['tie'][:-len('_tie')]}_low"
@@ -175,18 +184,27 @@ def main():
             name = members[tag]
             cell = cells_a[name]
             moved = [pin for pin in tie_pins if pins_b.get((name, pin)) != tie_net]
+            change = other_change.pop(name, args.change)
             if moved:
                 connected = sorted((pin, net) for (inst, pin), net in pins_b.items() if inst == name)
                 nets = " ".join(f"{pin}={net}" for pin, net in connected)
                 used[cell["cell"]] = used.get(cell["cell"], 0) + 1
+                changes[change] = changes.get(change, 0) + 1
+            elif change != args.change:
+                errors.append(f"{name} is given change {change} but is not used in {name_b}")
             rows.append([
                 name, cell["cell"], tag,
                 f"{cell['x'] / dbu:.3f}", f"{cell['y'] / dbu:.3f}",
                 cluster_label(*key),
                 "yes" if moved else "no",
-                args.change if moved else "-",
+                change if moved else "-",
                 nets if moved else "-",
             ])
+    errors.extend(f"{name} is given a change but is no spare" for name in sorted(other_change))
+    if errors:
+        for error in errors:
+            print(f"spare map: {error}", file=sys.stderr)
+        sys.exit(f"spare map: {len(errors)} {'problem' if len(errors) == 1 else 'problems'}")
 
     with open(args.output, "w") as table:
         if args.def_a == args.def_b:
@@ -200,8 +218,9 @@ def main():
             table.write("\t".join(row) + "\n")
 
     summary = ", ".join(f"{count} {cell}" for cell, count in sorted(used.items())) or "none"
+    by_change = ", ".join(f"{count} by change {change}" for change, count in sorted(changes.items())) or "none"
     print(f"spare map: {len(rows)} spares in {len(clusters)} clusters, "
-          f"{sum(used.values())} used in {name_b} by change {args.change} ({summary})")
+          f"{sum(used.values())} used in {name_b}, {by_change} ({summary})")
 
 
 if __name__ == "__main__":

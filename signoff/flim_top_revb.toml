@@ -76,8 +76,14 @@ reason = "request and acknowledge of the two four-phase handshakes, each into a 
 [[crossing]]
 scheme = "synchroniser"
 from = ["ahb_hresetn"]
-modes = ["func"]
-reason = "outside pin on ahb_hclk, also taken into core_clk through a two-flop synchronizer that resets the status transmitter"
+to = ["spare_r1c11_flop"]
+reason = "fabric reset taken into core_clk through a two-flop synchronizer that resets the status transmitter; the ECO built it from the spare flops spare_r1c11_flop and spare_r0c11_flop, each followed by a spare inverter"
+
+[[crossing]]
+scheme = "other"
+from = ["ahb_hresetn"]
+to = ["u_ahb_regs.*"]
+reason = "synchronous reset of the register file's flops, timed at its 1.8 ns input budget on ahb_hclk; the input counts as asynchronous only because its path into the core's synchronizer has a maximum delay"
 
 [[crossing]]
 scheme = "qualified"
@@ -98,17 +104,20 @@ start = "build/flim_top/final/flim_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["V0", "M1"]
 except = ["_03765_", "_03766_", "_03767_", "_03769_", "_03771_", "_03772_", "_03773_", "_03775_",
-  "_03780_", "_03781_", "_03782_", "_03783_", "_03784_", "_03786_", "_03788_", "_03790_",
-  "_18620_", "net7979", "revb_lane0_invalid", "revb_lane0_low_count", "revb_lane0_nonzero0",
+  "_03780_", "_03781_", "_03782_", "_03783_", "_03784_", "_03786_", "_03790_",
+  "_03774_", "net1586", "revb_status_reset_n", "revb_status_reset_stage1", "spare_r0c11_flop_scan_qn",
+  "spare_r0c11_low", "spare_r1c11_flop_scan_qn", "spare_r1c11_low",
+  "_18620_", "revb_lane0_invalid", "revb_lane0_low_count", "revb_lane0_nonzero0",
   "revb_lane0_nonzero1", "revb_lane0_nonzero2", "revb_lane1_invalid", "revb_lane1_low_count",
   "revb_lane1_nonzero0", "revb_lane1_nonzero1", "revb_lane1_nonzero2", "spare_r0c39_low",
   "spare_r0c40_low", "spare_r0c41_low", "spare_r1c39_low", "spare_r1c40_low", "spare_r1c41_low"]
-reason = """The M1 item counts every VIA12 by its lower layer. On 34 of the 42 nets
-that the change rerouted (intensity outputs, each lane's invalid flag, the
-new nets of the spare gates and the spares' tie nets) the router set V1 cuts
-at other points of the cell pins, each cut's M1 pad inside its pin. Every GDS
-layer below V1, compared as a mask with revision A's, is unchanged (make
-check-base-layers-flim_top_revb)."""
+reason = """The M1 item counts every VIA12 by its lower layer. On 40 of the 50 nets
+that the two changes rerouted (intensity outputs, each lane's invalid flag,
+the new nets of the spare gates, inverters and flops, the spares' tie and
+scan nets, and the core reset net that left the status request's gate) the
+router set V1 cuts at other points of the cell pins, each cut's M1 pad inside
+its pin. Every GDS layer below V1, compared as a mask with revision A's, is
+unchanged (make check-base-layers-flim_top_revb)."""
 
 [[goal]]
 figure = "cells_added"

@@ -74,8 +74,14 @@ reason = "request and acknowledge of the two four-phase handshakes, each into a 
 [[crossing]]
 scheme = "synchroniser"
 from = ["ahb_hresetn"]
-modes = ["func"]
-reason = "outside pin on ahb_hclk, also taken into core_clk through a two-flop synchronizer that resets the status transmitter"
+to = ["u_status_reset_sync.stage1*"]
+reason = "fabric reset taken into core_clk through a two-flop synchronizer that resets the status transmitter"
+
+[[crossing]]
+scheme = "other"
+from = ["ahb_hresetn"]
+to = ["u_ahb_regs.*"]
+reason = "synchronous reset of the register file's flops, timed at its 1.8 ns input budget on ahb_hclk; the input counts as asynchronous only because its path into the core's synchronizer has a maximum delay"
 
 [[crossing]]
 scheme = "qualified"
