@@ -59,3 +59,4 @@ rf64-signoff-top-7,sign-off PASS --record,0.008,0.000,0.007,0,0,3721.0,25091,217
 ci-261c502,landing tests,,,,,,,,261c502,24 passed in 1216 s from a clean clone with empty HOME beside a release attempt; the derivative's three steps 127 s
 release-4.0-attempt-1,release,,,,,,,,2171fcf,make signoff --release from a clean clone: eight SIGNOFF PASS; flim_top_rf64 failed record (run 6's figures recorded); exit 2 after 13891 s
 ci-e124ca9,landing tests,,,,,,,,e124ca9,24 passed in 986 s from a clean clone with empty HOME; a port budget check ran beside it for its first minutes
+release-4.0,release,,,,,,,,9b5146b,make signoff --release from a clean clone: nine SIGNOFF PASS and every own check; exit 0 after 15054 s (beside the status crossing's sign-off runs from about 23:30)

@@ -39,46 +39,31 @@ tools behind each step.
 
 ## Status
 
-Release 3.0 is commit 3c7848a. One `make signoff SIGNOFF_FLAGS=--release`
+Release 4.0 is commit 9b5146b. One `make signoff SIGNOFF_FLAGS=--release`
 from a clean clone of that commit rebuilt revisions A and B, the dual-edge
-top and the 1.12 GHz grade from committed files and gave SIGNOFF PASS with
-`--release` on all seven configurations (`flim_partition`, `flim_top`,
-`flim_partition_revb`, `flim_top_revb`, `flim_top_dual`,
-`flim_partition_fast`, `flim_top_fast`), and the project's own checks
-passed on every revision, in 10,496 s (175 minutes) (run record Release 3.0).
-signoff/pending is empty. Release 3.0 keeps the layouts of revisions A, B
-and the grade (every final DEF equals release 2.1's) and adds:
+top, the 1.12 GHz grade and the register-file derivative from committed
+files and gave SIGNOFF PASS with `--release` on all nine configurations
+(`flim_partition`, `flim_top`, `flim_partition_revb`, `flim_top_revb`,
+`flim_top_dual`, `flim_partition_fast`, `flim_top_fast`,
+`flim_partition_rf64`, `flim_top_rf64`), and the project's own checks
+passed on every revision, in 15,054 s (run record Release 4.0).
+signoff/pending was empty. Release 4.0 keeps the layouts of revisions A and
+B, the grade and the dual, and adds the register-file derivative as laid
+out in its seventh run: each bank on two 64-word register files, 16 in a
+partition, eight such partitions in a top of 738.720 x 179.550 um on
+revision A's floorplan (run record Layout of the register-file derivative,
+and the last table below). Its first attempt, from 2171fcf, failed on the
+derivative top's recorded figures, which that commit still held from the
+sixth layout.
 
-* The dual-edge top, `flim_top_dual`: revision B's function and its
-  signed-off partition, unchanged, in two rows of four for a 320 x 320 um
-  slot, 312.120 x 311.040 um (run record Layout of the dual-edge top, and
-  the table below).
-* Port budgets of the shared partition of revisions A and B derived, term
-  by term at SS and FF, from every top that places it (A's, B's and the
-  dual's) for the lane inputs, `evt_ready`, the sweep inputs, the return
-  outputs and the reset, instead of 415 and 480 ps by rule. Both partition
-  configurations are signed off at them, and `make check-port-budget-revb`
-  holds the constraints to the derivations (run record Port budgets
-  derived from the tops).
+Since release 4.0, the status crossing under a core reset has been
+repaired in revision B and in every top that carries its function (run
+record Status crossing under a core reset). Revision A keeps the fault
+(integration notes, section Revisions). See the list below for what is
+signed off since.
 
-Since release 3.0, the register-file derivative has landed. Its seventh
-layout signed off level by level (SIGNOFF PASS with `--record` on
-`flim_partition_rf64` and `flim_top_rf64`, run record Layout of the
-register-file derivative), with every own check of revision A's levels and
-its own lockstep, bench, mutant and port budget checks; its figures are in
-the last table below. Release 4.0 is not made yet. Its first attempt, one
-`make signoff SIGNOFF_FLAGS=--release` from a clean clone of 2171fcf, gave
-SIGNOFF PASS with `--release` on eight configurations, and
-`flim_top_rf64` failed sign-off's `record` check, because that commit
-still held the sixth layout's recorded figures (the seventh's landed at
-12b1c45). Its derivative tables were the sixth layout's too; they were
-regenerated at 519f870 (run record Release 4.0, first attempt). The
-register-file model's clock-phase check landed at 7a57841, after which
-both derivative levels signed off again with `--record`. Revisions A and
-B, the grade and the dual keep their release 3.0 layouts: every final DEF
-of the attempt equals release 3.0's, and so does every figure that their
-sign-off runs print.
-
+Release 3.0 (commit 3c7848a) added the dual-edge top and the port budgets of
+the shared partition derived from the three tops that place it.
 Release 2.1 (commit 93fa013) covered every push during a pop in the bench,
 derived the grade partition's lane budget from its top and ran the grade in
 lockstep with revision B. Release 2.0 (commit 7276906) added the grade:
@@ -204,14 +189,9 @@ Open:
   runs, they took 1,216 s (24 passed, the derivative's steps 127 s), over
   the aim, and from a clean clone of e124ca9, with one port budget check
   beside them for their first minutes, 986 s (24 passed).
-* Release 4.0 is not made: its first attempt (2171fcf) failed on the
-  derivative top's recorded figures after eight SIGNOFF PASS verdicts with
-  `--release`, and a second attempt from a clean clone of a commit with
-  the seventh layout's records and tables, about four hours, has not been
-  run yet. The own checks that `make signoff` runs after the sign-off
-  steps, which the attempt did not reach, passed outside a release on the
-  same layouts (run record Release 4.0, first attempt). The derivative's
-  outline goals join its locked limits after that release.
+* The derivative's outline is not yet a sign-off goal: its locked limits
+  hold no outline, and the project's configurations of the two levels do
+  not add one. `make check-targets-rf64` holds the outline instead.
 * The derivative's insertion delay is 593.7 ps at SS against the 595 ps
   cap (skew 13.5 ps), 1.3 ps of margin: the latest register is in the
   strip, at the end of its detour, and the partitions' own tree is about
@@ -249,9 +229,9 @@ Open:
 
 ## Targets and results
 
-Every figure comes from the release 3.0 run of commit 3c7848a (the sign-off
+Every figure comes from the release 4.0 run of commit 9b5146b (the sign-off
 command's whole runs and the project's own checks), unless a row says
-otherwise. Revision B's figures equal A's wherever the table gives one value.
+otherwise; each equals release 3.0's. Revision B's figures equal A's wherever the table gives one value.
 SS is 0.63 V and 100 C, FF the fast corner, both with 5% OCV, 30 ps setup
 and 8 ps hold uncertainty.
 
@@ -292,8 +272,8 @@ The worst paths, by name (the same in both revisions):
 
 ### The 1.12 GHz grade
 
-Every figure comes from the release 3.0 run of commit 3c7848a, and equals
-release 2.1's.
+Every figure comes from the release 4.0 run of commit 9b5146b, and equals
+releases 3.0 and 2.1's.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
@@ -321,7 +301,8 @@ repair, which is why it is over its 16,000-cell estimate.
 
 ### The dual-edge top
 
-Every figure comes from the release 3.0 run of commit 3c7848a. The partition
+Every figure comes from the release 4.0 run of commit 9b5146b and equals
+release 3.0's. The partition
 is revision B's, with the figures of the table above.
 
 | Target | Limit | Dual-edge top | Source |
@@ -350,10 +331,9 @@ is revision B's, with the figures of the table above.
 
 ### The register-file derivative
 
-Every figure comes from the seventh layout, signed off with `--record` at
-commit 2171fcf and again with the register-file model's clock-phase check
-(run record Layout of the register-file derivative), and from the own
-checks on that layout, not from a release run. The partition's figures
+Every figure comes from the release 4.0 run of commit 9b5146b, on the
+seventh layout (run record Layout of the register-file derivative), unless
+a row says otherwise. The partition's figures
 count one partition; the top's count the top with its eight partitions
 through their views, and flat where the source says so.
 
