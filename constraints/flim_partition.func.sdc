@@ -38,7 +38,7 @@ set lane_outputs [get_ports evt_ready*]
 set_input_delay {*}$core -max 510 $lane_inputs
 set_input_delay {*}$core -min -11 $lane_inputs
 set_output_delay {*}$core -max 479 $lane_outputs
-set_output_delay {*}$core -min 11 $lane_outputs
+set_output_delay {*}$core -min -8 $lane_outputs
 
 # Sweep and reset, south edge
 set sweep_inputs [get_ports {swp_valid swp_addr*}]

@@ -824,7 +824,7 @@ the setup uncertainty 30 ps.
        longer clock path
    * - ``evt_ready``
      - 479 ps
-     - 11 ps
+     - -8 ps
      - The top's 385 ps port budget, its lane buffer and the load on our pin,
        hardest in the dual-edge top
    * - ``swp_valid``, ``swp_addr``
@@ -922,8 +922,11 @@ and hold at FF, from revision A's top in the release 2.1 build:
 
 For the outputs the second row also holds the capture register's setup or
 hold time, or for ``evt_ready`` the top's port budget of 385 ps and 0 ps.
-The dual-edge top asks for less on every group but ``evt_ready``, where its
-need at the worst pin is 476.2 ps setup, so the budget is 479 ps. Its
+The dual-edge top asks for less on every group but ``evt_ready``. Its first
+layout needed 476.2 ps setup at the worst pin, so the budget is 479 ps. Its
+layout with the status crossing repair needs 466.3 ps there, and its hold
+is bound by the rule above: at ``u_part1/evt_ready[3]`` the partition alone
+has +86.4 ps against the top's +70.2 ps, so the hold budget is -8 ps. Its
 shorter clock path opens 23.6 ps of spread where A's opens 38 ps, and its
 strip sits closer to the partitions' registers (section Dual-edge
 derivative, and run record Port budgets derived from the tops, section The
@@ -935,7 +938,7 @@ At these budgets the partition alone has, on revision A's layout,
 +459.8 / +60.0 on the reset, each at least 2 ps under the top's slack on the
 same pins (``make check-port-budget-revb``; run record Port budgets derived
 from the tops). The dual's 479 ps on ``evt_ready`` takes 8 ps of that
-slack. A top that places the partition must be derived again whenever it is
+slack, and its -8 ps hold 19 ps. A top that places the partition must be derived again whenever it is
 laid out again, and a partition that misses a derived budget is mended in
 the top.
 

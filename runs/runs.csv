@@ -60,3 +60,8 @@ ci-261c502,landing tests,,,,,,,,261c502,24 passed in 1216 s from a clean clone w
 release-4.0-attempt-1,release,,,,,,,,2171fcf,make signoff --release from a clean clone: eight SIGNOFF PASS; flim_top_rf64 failed record (run 6's figures recorded); exit 2 after 13891 s
 ci-e124ca9,landing tests,,,,,,,,e124ca9,24 passed in 986 s from a clean clone with empty HOME; a port budget check ran beside it for its first minutes
 release-4.0,release,,,,,,,,9b5146b,make signoff --release from a clean clone: nine SIGNOFF PASS and every own check; exit 0 after 15054 s (beside the status crossing's sign-off runs from about 23:30)
+status-revb-top,signoff,0.0173,,0.0114,,0,,25331,5cbd9d8,revision B's top after the status ECO (4 spares): SIGNOFF PASS --record; frozen 0/0/0/0; 50 nets rerouted
+status-dual-top,signoff,0.0235,,0.0113,,0,,24421,5cbd9d8,dual-edge top laid out afresh with the status repair: SIGNOFF PASS --record
+status-fast-top,signoff,0.0113,,0.0109,,0,,25929,5cbd9d8,grade's top laid out afresh with the status repair: SIGNOFF PASS --record; partition signed off again for its bench
+status-rf64-top,signoff,0.0260,,0.0114,,0,,25206,5cbd9d8,derivative's top laid out afresh with the status repair: SIGNOFF PASS --record; partition signed off again for its bench
+status-port-budget,own check,,,,,,,,5cbd9d8,check-port-budget-revb failed on the new dual top: evt_ready hold -8 ps derived against 11; budget moved to -8 and partitions A and B signed off again

@@ -109,19 +109,19 @@ flim_top_fast,bench_merges,64
 flim_top_fast,bench_pinned_events_per_cycle,3.9377
 flim_top_fast,bench_random_valid_pixels,247
 flim_top_fast,bench_readout_cycles,8192
-flim_top_fast,cell_area_um2,3807.68
+flim_top_fast,cell_area_um2,3814.68
 flim_top_fast,core_area_um2,102002
 flim_top_fast,die_area_um2,103716
-flim_top_fast,excepted_endpoints,1066
-flim_top_fast,exceptions,12
-flim_top_fast,hold_slack_ns,0.011201
-flim_top_fast,max_delays_ns,10.8929
+flim_top_fast,excepted_endpoints,1071
+flim_top_fast,exceptions,13
+flim_top_fast,hold_slack_ns,0.010895
+flim_top_fast,max_delays_ns,13.5857
 flim_top_fast,period_ns,0.892857
-flim_top_fast,power_mw,279.843
-flim_top_fast,setup_slack_ns,0.01569
-flim_top_fast,synth_cells,18174
-flim_top_fast,timed_endpoints,28829
-flim_top_fast,wire_length_um,235510
+flim_top_fast,power_mw,279.832
+flim_top_fast,setup_slack_ns,0.011331
+flim_top_fast,synth_cells,18132
+flim_top_fast,timed_endpoints,28839
+flim_top_fast,wire_length_um,233756
 flim_top_revb,bench_events_per_cycle,32
 flim_top_revb,bench_low_count_pixels,225
 flim_top_revb,bench_merges,64
@@ -147,16 +147,16 @@ flim_top_rf64,bench_merges,64
 flim_top_rf64,bench_pinned_events_per_cycle,3.9377
 flim_top_rf64,bench_random_valid_pixels,253
 flim_top_rf64,bench_readout_cycles,8192
-flim_top_rf64,cell_area_um2,3720.96
+flim_top_rf64,cell_area_um2,3727.9
 flim_top_rf64,core_area_um2,130658
 flim_top_rf64,die_area_um2,132637
-flim_top_rf64,excepted_endpoints,1066
-flim_top_rf64,exceptions,12
-flim_top_rf64,hold_slack_ns,0.007204
-flim_top_rf64,max_delays_ns,10.9615
+flim_top_rf64,excepted_endpoints,1071
+flim_top_rf64,exceptions,13
+flim_top_rf64,hold_slack_ns,0.011445
+flim_top_rf64,max_delays_ns,13.7231
 flim_top_rf64,period_ns,0.961538
-flim_top_rf64,power_mw,469.948
-flim_top_rf64,setup_slack_ns,0.008281
-flim_top_rf64,synth_cells,17718
-flim_top_rf64,timed_endpoints,28490
-flim_top_rf64,wire_length_um,246029
+flim_top_rf64,power_mw,469.991
+flim_top_rf64,setup_slack_ns,0.026013
+flim_top_rf64,synth_cells,18263
+flim_top_rf64,timed_endpoints,28506
+flim_top_rf64,wire_length_um,247573

@@ -35,7 +35,7 @@ sdc = ["constraints/flim_partition.shift.sdc"]
 name = "evt_*"
 modes = ["func"]
 input_ns = [-0.011, 0.510]
-output_ns = [0.011, 0.479]
+output_ns = [-0.008, 0.479]
 
 [[timing.port]]
 name = "swp_*"

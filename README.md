@@ -58,9 +58,20 @@ sixth layout.
 
 Since release 4.0, the status crossing under a core reset has been
 repaired in revision B and in every top that carries its function (run
-record Status crossing under a core reset). Revision A keeps the fault
-(integration notes, section Revisions). See the list below for what is
-signed off since.
+record Status crossing under a core reset). The core's status transmitter
+now takes the fabric reset through a synchronizer, so reads during a core
+reset show the core's reset state within the status bound and the register
+file never takes a snapshot that is still settling. Revision A keeps the
+fault (integration notes, section Revisions). Revision B's top takes the
+repair as a third metal change on revision A's routed top (2 spare flops and
+2 spare inverters). The dual-edge top, the grade's top and the derivative's
+top were laid out afresh from the patched RTL; their partitions are
+unchanged. In the working build, at `THREADS=4`, every configuration that
+the repair touched gave SIGNOFF PASS with `--record`: `flim_partition_revb`,
+`flim_top_revb`, `flim_top_dual`, `flim_partition_fast`, `flim_top_fast`,
+`flim_partition_rf64` and `flim_top_rf64` (the partitions for their
+benches' new case). The figures are in the table "After the status crossing
+repair" below. No release run has been made of these layouts yet.
 
 Release 3.0 (commit 3c7848a) added the dual-edge top and the port budgets of
 the shared partition derived from the three tops that place it.
@@ -100,8 +111,9 @@ Closed:
   RTL with its change undone (run record Revision B's directed cases in the
   signed-off bench).
 * The protocol models: revision A's bank pipeline loses the merged
-  detection at the array invariant, revision B's and the configuration
-  crossing pass. They run on one thread, so that the search is breadth first
+  detection at the array invariant and revision B's passes; revision B's
+  crossings pass and revision A's tear a status snapshot in a core reset.
+  They run on one thread, so that the search is breadth first
   and repeats exactly, under `make model`, outside the landing tests
   (specification, section Protocol models).
 
@@ -133,7 +145,9 @@ Closed:
   equivalence with revision B's RTL, tables and hand-off views).
 * Port budgets of the shared partition: every group derived from the three
   tops that place its layout and signed off (lanes 510/-11 ps, `evt_ready`
-  479/11 ps from the dual, sweep 407/31, return 523/-35, reset 311/37).
+  479/11 ps from the dual, sweep 407/31, return 523/-35, reset 311/37;
+  `evt_ready`'s hold is -8 ps since the dual's layout with the status
+  crossing repair).
   Revisions A and B no longer keep the 415 ps lane budget, and
   `evt_ready` and the strip ports are no longer split by rule.
 * The register-file derivative: each bank on two 64-word register files
@@ -163,8 +177,49 @@ Closed:
   register-file model fails a run when an enabled clock edge lies off the
   core period's grid, and both `make bench-rf64-mutants` and sign-off's
   partition mutant check (30 of 30) catch it.
+* The status crossing under a core reset, in revision B and every top that
+  carries its function. The crossing model follows the RTL in a reset: it
+  passes for revision B with each limit the least that passes (fabric reset
+  4 `ahb_hclk` cycles, configuration bound 18, `CFG_PENDING` 32, cleared
+  counters in the copy 12 cycles into a core reset, the first snapshot
+  after a fabric reset by the fifth edge), and fails for revision A as it
+  must (`make model`). The bench's `status_reset` case rides on the
+  `reset_config` run of B's, the grade's and the derivative's sign-off
+  benches; `make bench-revb-status`, with a checker that fails any snapshot
+  taken less than a core period after it changed, passes, and the same
+  without the repair fails on both (`make bench-revb-status-case`). B's
+  routed top is proved equal to the patched RTL, and B's, the dual's, the
+  grade's and the derivative's own checks pass on the new layouts.
 
 Open:
+
+* Revision A keeps the status crossing fault: during a core reset its
+  status registers keep the values from before it, and a core reset that
+  starts while the register file is taking a snapshot can tear it
+  (integration notes, section Revisions).
+* No release run has been made of the layouts with the status crossing
+  repair; their sign-off and own checks ran in the working build.
+* The repaired tops' mutant check leaves a second survivor in every top
+  (28 of 30, control 20 of 20; the derivative 19 of 20): the status
+  transmitter's snapshot loaded at every edge but its load edge. In a
+  zero-delay simulation the register file then takes a newer value, and the
+  fresh-reset flag can be lost, so a configuration resend after a core reset
+  is missed only when no capture falls inside the reset. Applied to a copy,
+  the mutant fails both runs of `make bench-revb-status` (over 300 capture
+  check failures each, and wrong lifetime codes after the lost resend), but
+  the run that sign-off's mutant check drew for it, with random initial
+  values and seed 1, passed; the capture checker reaches inside the design
+  and cannot be part of the sign-off bench. A port-level test that makes the
+  loss certain (a minimum-length core reset just after a capture, then
+  `START_EN` checked) is not written yet.
+* The sign-off crossing entry for `ahb_hresetn` into the register file's
+  own flops is of scheme `other`, taken on its reason and printed as not
+  verified: naming the pin in the synchronizer's entry makes the sign-off
+  command take it as asynchronous at every flop it reaches.
+* The interface's 40-cycle bound on `CFG_PENDING` is confirmed by the
+  crossing model for revision B only (32 cycles); revision A's model stops
+  at its torn snapshot first. The stream's 64-edge rule after a stall rests
+  on a model of the credit loop whose search was not exhaustive.
 
 * The shared partition's flow constraints still close its ports at the
   released 415 and 480 ps. The layout meets the derived budgets at
@@ -193,7 +248,8 @@ Open:
   hold no outline, and the project's configurations of the two levels do
   not add one. `make check-targets-rf64` holds the outline instead.
 * The derivative's insertion delay is 593.7 ps at SS against the 595 ps
-  cap (skew 13.5 ps), 1.3 ps of margin: the latest register is in the
+  cap (skew 13.5 ps) in the release, 1.3 ps of margin, and 591.8 ps (skew
+  6.4 ps) in its top laid out with the status crossing repair: the latest register is in the
   strip, at the end of its detour, and the partitions' own tree is about
   30 ps longer than revision A's. The plan's estimate was 573 ps. No
   trunk change was tried.
@@ -241,7 +297,7 @@ and 8 ps hold uncertainty.
 | Hold at SS and FF | 0 ps | +28.1 ps (SS), +7.8 / +7.9 ps (FF) | +32.4 ps (SS), +11.4 ps (FF) | sign-off `slack` |
 | Shift mode, setup / hold | 100 MHz | +6.23 ns / +8.8 ps | +6.10 ns / +11.4 ps | sign-off `slack` |
 | Fabric clock | 250 MHz, asynchronous | n/a | met within the top's slack | sign-off `slack`, `crossings` |
-| Port budgets | lanes 385 ps, stream 480 ps, frame 430 ps, AHB 1.8 ns | derived from the three tops that place the layout: lanes 510 / -11, `evt_ready` 479 / 11, sweep 407 / 31, return 523 / -35, reset 311 / 37 ps (setup / hold); scan data 480 / 0 ps | as specified | sign-off `sdc`, `make check-port-budget-revb` |
+| Port budgets | lanes 385 ps, stream 480 ps, frame 430 ps, AHB 1.8 ns | derived from the three tops that place the layout: lanes 510 / -11, `evt_ready` 479 / -8 (the hold since the status crossing repair, 11 in the release), sweep 407 / 31, return 523 / -35, reset 311 / 37 ps (setup / hold); scan data 480 / 0 ps | as specified | sign-off `sdc`, `make check-port-budget-revb` |
 | Core insertion delay | 595 ps | 152 ps (own tree, mean) | 526 ps (flat, every register) | sign-off `clocks` (partition), `make check-clock-insertion` (top) |
 | Skew across partitions | 100 ps | n/a | 4 ps | `make check-clock-insertion` |
 | Flat timing across the hierarchy | 0 ps | n/a | setup +39.3 ps, hold +8.7 ps, lane-input hold +8.9 ps | `make check-flat-timing` |
@@ -373,6 +429,29 @@ on the placed DEF and gives the placed summary's figure. Revision A's top
 has 4.09% placed (both ways) and 3.76% in its final database, the figure
 in its table above (specification, section Scan and spares).
 
+### After the status crossing repair
+
+Revision B's top (a metal change on revision A's routed top), the dual-edge
+top, the grade's top and the derivative's top, signed off with `--record` in
+the working build at `THREADS=4` after the status crossing repair, with the
+own checks on those layouts (run record Status crossing under a core
+reset). Their partitions are unchanged; the tables above give them.
+
+| Target | Limit | B's top | Dual-edge top | Grade's top | Derivative's top | Source |
+|---|---|---|---|---|---|---|
+| Core clock, setup at SS | 0.961538 ns (grade 0.892857 ns) | +17.3 ps | +23.5 ps | +11.3 ps | +26.0 ps | sign-off `slack` |
+| Hold at SS / FF | 0 ps | +32.4 / +11.4 ps | +32.7 / +11.3 ps | +31.9 / +10.9 ps | +30.8 / +11.4 ps | sign-off `slack` |
+| Shift mode, setup at SS | 100 MHz | +6.10 ns | +6.17 ns | +6.08 ns | +6.09 ns | sign-off `slack` |
+| Static IR drop | 2.4% | 1.02% | 1.03% | 1.04% | 1.56% | sign-off `ir` |
+| Power, bench workload at TT | n/a | 272.9 mW | 272.4 mW | 279.8 mW | 470.0 mW | sign-off `power` |
+| Cells (estimate 16,000) | n/a | 25,331 | 24,421 | 25,929 | 25,206 | sign-off `placement` |
+| Frozen against revision A | no cell added, removed, moved or resized | 0 / 0 / 0 / 0, 50 nets rerouted | n/a | n/a | n/a | sign-off `frozen`, `goals` |
+| Spares used in revision B | 30 cells a change | 10 (change 2) and 4 (change 3) | n/a | n/a | n/a | ECO stage report |
+| Function checks | pass | bench 12 runs with the status case, coverage 100%, mutants 28/30 and 20/20 | the same | the same | the same, mutants 28/30 and 19/20 | sign-off `bench`, `coverage`, `mutants` |
+| Flat timing across the hierarchy | 0 ps | setup +39.3, hold +8.7, lane-input hold +8.9 ps | setup +41.7, hold +8.7, lane-input hold +18.0 ps | setup +29.5, hold +4.8, lane-input hold +21.7 ps | setup +29.2, hold +8.7, lane-input hold +57.3 ps | own checks |
+| Core insertion delay, skew | 595 ps, 100 ps | 526 ps, 4 ps | 382 ps, 1 ps | 539 ps, 6 ps | 592 ps, 6 ps | own checks |
+| SLVT share, all levels | 25% | 0.74% | 0.66% | 4.47% | 0.68% | own checks |
+
 ## Building and testing
 
 The tools that the build needs are the ASAP7 platform of
@@ -392,6 +471,9 @@ verdict `SIGNOFF PASS` counts as signed off.
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and plain SDC of each mode and corner of each level and revision under `build/handoff`, each folder with a manifest of sizes and SHA-256; then reads every SDC in a fresh timing session (`check-handoff-constraints`) and its must-fail case |
 | `make spare-map`, `make pin-order` | the spare map and pin order tables in doc/generated, from the final databases |
 | `make bench`, `make bench-four-state` | the testbench runs in Verilator and in the four-state simulator |
+| `make bench-revb-status`, `make bench-revb-status-case` | revision B's status test through long and minimum-length core resets, with the checker that no snapshot is taken less than a core period after it changed; the same without the repair, which must fail on both |
+| `make constraints-revb`, `make check-constraints-revb` | revision B's top constraints, written from revision A's and the fabric reset's bound; the check that the committed files are as written |
+| `make model` | the protocol models: the bank pipeline of both revisions, and the crossings of revision B, of revision A, of revision A under fabric resets alone and of revision B with each limit one step tighter, each with the outcome it must have |
 | `make check-queue-reach`, `make bench-push-pop-case` | the formal decision of every push during a pop in each bank queue; the bench's cases of mutant 15 and of a short cover |
 | `make layout-dual`, `make signoff-dual`, `make checks-dual-all` | the dual-edge top's layout to GDS; its sign-off; its own checks |
 | `make port-budget-a`, `-revb`, `-dual`, `make check-port-budget-revb` | the shared partition's port budgets derived from each top that places it, from the sign-off runs; the check that its constraints are no kinder than any of them, and its case (`check-port-budget-case`) |
@@ -401,7 +483,6 @@ verdict `SIGNOFF PASS` counts as signed off.
 | `make bench-rf64`, `make bench-rf64-mutants`, `make lockstep-rf64` | the derivative's bench runs with its directed cases; its five mutants, each of which must be caught (one more stands as a listed miss); its RTL against revision B's under every bench run, with `lockstep-rf64-case` |
 | `make port-budget-rf64`, `make check-port-budget-rf64` | the derivative's partition budgets derived from its own top; the check that both its constraint files are no kinder, with `check-port-budget-rf64-case` |
 | `make classes-rf64-partition` | the worst slack of each path class of the derivative's partition, placed and routed |
-| `make model` | the protocol models (outside CI) |
 
 `build/` may be a link to a folder on a larger disk. Every stage is redone
 when the content of its inputs changes, never for a date.
