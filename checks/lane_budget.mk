@@ -59,7 +59,7 @@ check-lane-budget-fast: lane-budget-fast
 LANE_CASE := $(LANE_BUDGET_BUILD)/case
 check-lane-budget-case:
 	@mkdir -p $(LANE_CASE)
-	sed 's/-max 497 $$lane_inputs/-max 415 $$lane_inputs/' $(LANE_PARTITION_SDC_fast) > $(LANE_CASE).sdc
+	sed 's/-max [0-9]* $$lane_inputs/-max 415 $$lane_inputs/' $(LANE_PARTITION_SDC_fast) > $(LANE_CASE).sdc
 	@grep -q -- '-max 415 $$lane_inputs' $(LANE_CASE).sdc || { echo "lane budget case: no lane -max to replace"; exit 1; }
 	$(call lane_sessions,fast,$(LANE_CASE),$(LANE_CASE).sdc)
 	@status=0; $(call lane_derivation,$(LANE_CASE),$(LANE_CASE).sdc,$(LANE_TOP_SDC_fast)) --check \

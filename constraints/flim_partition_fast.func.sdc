@@ -37,10 +37,11 @@ set core [at_mean_arrival core_clk]
 # Derived from the grade's routed top: its 385 ps port budget, its strip
 # reference about 45 ps after ours, its lane buffer and wire, and the wider
 # early-late spread of its longer clock path, less our driver, plus 2 ps.
-# That comes to 497 ps for setup. Hold would allow +6 ps, and we keep 0.
+# That comes to 516 ps for setup on the top laid out with the status
+# crossing repair. Hold would allow +15 ps, and we keep 0.
 set lane_inputs [get_ports {evt_valid* evt_data*}]
 set lane_outputs [get_ports evt_ready*]
-set_input_delay {*}$core -max 497 $lane_inputs
+set_input_delay {*}$core -max 516 $lane_inputs
 set_input_delay {*}$core -min 0 $lane_inputs
 set_output_delay {*}$core -max 415 $lane_outputs
 set_output_delay {*}$core -min 0 $lane_outputs

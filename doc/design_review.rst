@@ -177,7 +177,7 @@ argument.
        top met the same paths about 80 ps worse, so a partition that passed
        could fail in its top.
      - medium
-     - The lane budget is derived from the routed top (497 ps, 3 fF on
+     - The lane budget is derived from the routed top (516 ps, 3 fF on
        ``evt_valid`` for the top's slower edge) and the partition signs off
        against it. Revisions A and B keep their released budgets.
      - ``make check-lane-budget-fast`` and its case at 415 ps, the

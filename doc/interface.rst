@@ -558,7 +558,7 @@ Partition ports
 ``flim_partition`` is used only inside ``flim_top``. Its ports are listed for
 the partition's own sign-off and for debugging. The budgets follow from the
 top's, as derived in the specification, section Port budgets of the partition.
-The 1.12 GHz grade's partition has budgets of its own, 497 ps on the lane
+The 1.12 GHz grade's partition has budgets of its own, 516 ps on the lane
 inputs and 446 ps on the south edge (specification, section Port budgets of
 the grade's partition).
 

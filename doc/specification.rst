@@ -1013,7 +1013,7 @@ gives them less than revision A's 30 ps allowance suggests.
      - Budget
      - Derivation
    * - ``evt_valid``, ``evt_data``
-     - 497 ps, hold 0 ps
+     - 516 ps, hold 0 ps
      - Derived from the top below, with 2 ps of margin. ``evt_valid``
        carries 3 fF beside the BUFx4 driver, for the top's slower edge.
    * - ``evt_ready``
@@ -1033,8 +1033,9 @@ top's whole tree, on which the 5% derates open an early-late spread that
 the partition alone, with a tree a third as long, does not have. Each term
 is measured at the worst of the 416 lane pins of the eight instances, on
 the grade's routed top with the partition's timing view and on the
-partition alone, from the sign-off runs of release 2.0's layouts
-(``make lane-budget-fast``; run record Lane budgets derived from the tops).
+partition alone, from the sign-off runs of the grade's top as laid out with
+the status crossing repair (``make lane-budget-fast``; run records Lane
+budgets derived from the tops, and Status crossing under a core reset).
 
 .. list-table::
    :header-rows: 1
@@ -1047,27 +1048,28 @@ partition alone, from the sign-off runs of release 2.0's layouts
      - 385.0
      - 0.0
    * - Top's reference register and port driver, after ours
-     - 45.3
-     - 23.7
+     - 63.8
+     - 32.5
    * - Lane buffer and wire to our pin
-     - 34.4
+     - 34.9
      - 10.7
    * - Extra early-late spread of the top's clock path
-     - 38.2
-     - -25.3
+     - 37.9
+     - -25.5
    * - Our driver model, taken off
      - -8.0
      - -0.6
    * - Need
-     - 494.9
-     - 8.5
+     - 513.6
+     - 17.1
    * - Budget
-     - 497
+     - 516
      - 0
 
-The hold need would allow +6 ps after the margin, and we keep 0 ps. With
-this budget the partition's worst lane slack at sign-off is +23.9 ps, and
-the top's on the same paths is +29.9 ps. The partition's layout was made
+The hold need would allow +15 ps after the margin, and we keep 0 ps. With
+this budget the partition's worst lane slack at sign-off is +4.9 ps, and
+the top's on the same paths is +11.6 ps. The grade's first top needed
+497 ps, with its strip reference 18 ps earlier against ours. The partition's layout was made
 with its flow closing the lanes at 485 ps and -20 ps against the driver's
 own edge, which is up to 20 ps easier than the derived budget. It meets the
 derived budget, so it was not laid out again. A new layout must take the

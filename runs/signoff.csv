@@ -28,7 +28,7 @@ flim_partition_fast,exceptions,2
 flim_partition_fast,hold_slack_ns,0.008628
 flim_partition_fast,period_ns,0.892857
 flim_partition_fast,power_mw,33.2138
-flim_partition_fast,setup_slack_ns,0.023881
+flim_partition_fast,setup_slack_ns,0.004881
 flim_partition_fast,synth_cells,17567
 flim_partition_fast,timed_endpoints,16511
 flim_partition_fast,wire_length_um,119762

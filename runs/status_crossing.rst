@@ -222,3 +222,30 @@ it, with ``evt_ready`` at +67.4 ps on revision A's layout alone:
 
     SIGNOFF PASS flim_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS flim_partition_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``make check-lane-budget-fast`` failed on the grade's new top in the same
+way:
+
+::
+
+    worst lane slack, setup SS / hold FF: top +11.6 / +40.9, partition alone +23.9 / +32.5
+    FAIL lane budget kinder than the top: -max 497 below the derived 516
+
+The grade's strip reference register now sits 18 ps later against the
+partition's (63.8 ps against 45.3 ps in its first top), so the lane budget
+is 516 ps. The grade partition was signed off again at it, with +4.9 ps of
+setup at SS on ``evt_valid[0]``, under the grade's +10 ps aim.
+
+``make check-port-budget-rf64`` fails on the derivative's new top, and stands
+in signoff/pending:
+
+::
+
+    FAIL return hold: -min -26 is kinder than -32 derived from rf64 (u_part2/init_done)
+    FAIL reset setup: -max 326 is kinder than 350 derived from rf64 (u_part0/core_rst_n)
+
+By the derivation's estimate the partition alone has +24.8 ps and
++407.5 ps at those budgets. The check holds the partition's flow
+constraints as well as its sign-off ones, so the repair is a new partition
+run at the harder budgets, followed by the top's. It was not made in this
+run.

@@ -31,7 +31,7 @@ sdc = ["constraints/flim_partition.shift.sdc"]
 [[timing.port]]
 name = "evt_*"
 modes = ["func"]
-input_ns = [0.0, 0.497]
+input_ns = [0.0, 0.516]
 output_ns = [0.0, 0.415]
 
 [[timing.port]]

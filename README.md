@@ -67,7 +67,8 @@ repair as a third metal change on revision A's routed top (2 spare flops and
 2 spare inverters). The dual-edge top, the grade's top and the derivative's
 top were laid out afresh from the patched RTL; their partitions are
 unchanged. In the working build, at `THREADS=4`, every configuration that
-the repair touched gave SIGNOFF PASS with `--record`: `flim_partition_revb`,
+the repair touched gave SIGNOFF PASS with `--record` (one own check, the
+derivative's port budgets, fails and stands in signoff/pending): `flim_partition_revb`,
 `flim_top_revb`, `flim_top_dual`, `flim_partition_fast`, `flim_top_fast`,
 `flim_partition_rf64` and `flim_top_rf64` (the partitions for their
 benches' new case). The figures are in the table "After the status crossing
@@ -128,7 +129,8 @@ Closed:
   every bank), the `queues` run now drives all 216 reachable ones in every
   bank, and the mutant check catches it (run record Pushes during pops).
 * The grade's lane budget: derived term by term from its routed top and
-  signed off, 497 ps with 3 fF on `evt_valid`; `make
+  signed off, 516 ps with 3 fF on `evt_valid` since the top's layout with
+  the status crossing repair (497 ps in the release); `make
   check-lane-budget-fast` fails where the partition's constraints are
   kinder than its top (run record Lane budgets derived from the tops).
 * The grade against revision B: `make lockstep-fast` runs both RTLs under
@@ -189,7 +191,8 @@ Closed:
   taken less than a core period after it changed, passes, and the same
   without the repair fails on both (`make bench-revb-status-case`). B's
   routed top is proved equal to the patched RTL, and B's, the dual's, the
-  grade's and the derivative's own checks pass on the new layouts.
+  grade's and the derivative's own checks pass on the new layouts, all but
+  the derivative's port budget check (below).
 
 Open:
 
@@ -216,6 +219,18 @@ Open:
   own flops is of scheme `other`, taken on its reason and printed as not
   verified: naming the pin in the synchronizer's entry makes the sign-off
   command take it as asynchronous at every flop it reaches.
+* `make check-port-budget-rf64` fails on the derivative's top laid out
+  with the status crossing repair: it derives the return outputs' hold at
+  -32 ps and the reset's setup at 350 ps, harder than the partition's -26
+  and 326 ps. By the derivation's estimate the partition alone meets both
+  (+24.8 and +407.5 ps), but the check holds the flow constraints too, so
+  the fix is a new partition run at the harder budgets, and then the top's.
+  It stands in signoff/pending; the derivative's other own checks pass.
+* The grade partition's setup at SS is +4.9 ps at its lane budget as
+  derived from the grade's top laid out with the status crossing repair
+  (516 ps), under the grade's +10 ps aim; in the release, at 497 ps, it was
+  +23.9 ps. The top needs the harder budget because its strip reference
+  register now sits 18 ps later against the partition's.
 * The interface's 40-cycle bound on `CFG_PENDING` is confirmed by the
   crossing model for revision B only (32 cycles); revision A's model stops
   at its torn snapshot first. The stream's 64-edge rule after a stall rests
@@ -225,7 +240,7 @@ Open:
   released 415 and 480 ps. The layout meets the derived budgets at
   sign-off and was not redone; a new layout should take them. Likewise the
   grade partition's flow constraints close the lanes at 485 ps and -20 ps,
-  up to 20 ps easier than its signed-off 497 ps.
+  up to 39 ps easier than its signed-off 516 ps.
 * The grade keeps `evt_ready` at 415 ps and its strip ports at 446 ps by
   rule; only its lane inputs are derived from its top. Scan data is not
   derived at any level.
@@ -451,6 +466,12 @@ reset). Their partitions are unchanged; the tables above give them.
 | Flat timing across the hierarchy | 0 ps | setup +39.3, hold +8.7, lane-input hold +8.9 ps | setup +41.7, hold +8.7, lane-input hold +18.0 ps | setup +29.5, hold +4.8, lane-input hold +21.7 ps | setup +29.2, hold +8.7, lane-input hold +57.3 ps | own checks |
 | Core insertion delay, skew | 595 ps, 100 ps | 526 ps, 4 ps | 382 ps, 1 ps | 539 ps, 6 ps | 592 ps, 6 ps | own checks |
 | SLVT share, all levels | 25% | 0.74% | 0.66% | 4.47% | 0.68% | own checks |
+
+The grade's partition was signed off again at the lane budget that its new
+top derives, 516 ps: setup at SS +4.9 ps, from `evt_valid[0]` into
+`g_lane[0].u_slice.head_entry[1]`. Revision A's and B's partitions were
+signed off again at `evt_ready`'s hold budget of -8 ps, which the new
+dual-edge top derives; their figures are those of the tables above.
 
 ## Building and testing
 
