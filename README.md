@@ -66,13 +66,18 @@ fault (integration notes, section Revisions). Revision B's top takes the
 repair as a third metal change on revision A's routed top (2 spare flops and
 2 spare inverters). The dual-edge top, the grade's top and the derivative's
 top were laid out afresh from the patched RTL; their partitions are
-unchanged. In the working build, at `THREADS=4`, every configuration that
-the repair touched gave SIGNOFF PASS with `--record` (one own check, the
-derivative's port budgets, fails and stands in signoff/pending): `flim_partition_revb`,
-`flim_top_revb`, `flim_top_dual`, `flim_partition_fast`, `flim_top_fast`,
+unchanged. In the working build, at `THREADS=4`, on the files of commits
+5cbd9d8 to c00872c, every configuration that the repair touched gave
+SIGNOFF PASS with `--record`: `flim_partition_revb`, `flim_top_revb`,
+`flim_top_dual`, `flim_partition_fast`, `flim_top_fast`,
 `flim_partition_rf64` and `flim_top_rf64` (the partitions for their
-benches' new case). The figures are in the table "After the status crossing
-repair" below. No release run has been made of these layouts yet.
+benches' new case), and `flim_partition` and `flim_partition_revb` again at
+the `evt_ready` hold budget of -8 ps that the new dual-edge top derives, and
+`flim_partition_fast` at the lane budget of 516 ps that the grade's new top
+derives. The own checks passed on every new layout but one, the
+derivative's port budget check, which stands in signoff/pending. The
+figures are in the table "After the status crossing repair" below. No
+release run has been made of these layouts yet.
 
 Release 3.0 (commit 3c7848a) added the dual-edge top and the port budgets of
 the shared partition derived from the three tops that place it.
