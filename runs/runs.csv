@@ -66,3 +66,4 @@ status-fast-top,signoff,0.0113,,0.0109,,0,,25929,5cbd9d8,grade's top laid out af
 status-rf64-top,signoff,0.0260,,0.0114,,0,,25206,5cbd9d8,derivative's top laid out afresh with the status repair: SIGNOFF PASS --record; partition signed off again for its bench
 status-port-budget,own check,,,,,,,,5cbd9d8,check-port-budget-revb failed on the new dual top: evt_ready hold -8 ps derived against 11; budget moved to -8 and partitions A and B signed off again
 ci-1b148b4,landing tests,,,,,,,,1b148b4,25 passed in 1062 s from a clean clone with empty HOME beside the derivative's and the port budget own checks
+ci-1cfd6fd,landing tests,,,,,,,,1cfd6fd,25 passed in 846 s from a clean clone with empty HOME
