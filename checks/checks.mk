@@ -145,4 +145,5 @@ checks-revb: $(REVB_TOP_NETLIST) $(REVB_PARTITION_NETLIST) $(ECO_RTL_DIR)/.patch
 checks-revb-all: checks-revb eco-revb-checks bench-revb bench-revb-case \
   check-eco-routing-flim_top_revb check-base-layers-flim_top_revb equivalence-final-flim_top_revb \
   eco-invalid-case-revision-a bench-revb-invalid bench-revb-invalid-case \
-  check-spare-map spare-map-case check-pin-order pin-order-case bench-revb-status bench-revb-status-case
+  check-spare-map spare-map-case check-pin-order pin-order-case bench-revb-status bench-revb-status-case \
+  bench-revb-status-mutant-case

@@ -12,7 +12,7 @@ STATUS_CASE_PATCHES = $(filter-out $(STATUS_REPAIR),$(ECO_PATCHES))
 STATUS_RUNS := test=status_reset test=reset_config,then=status_reset
 STATUS_RUN_WALL_S := 300
 
-.PHONY: bench-revb-status bench-revb-status-case
+.PHONY: bench-revb-status bench-revb-status-case bench-revb-status-mutant-case
 
 $(STATUS_CASE_RTL_DIR)/.patched: $(STAMPS)/eco_rtl.sha
 	@test -f $(STATUS_REPAIR) || { echo "no $(STATUS_REPAIR) to leave out"; exit 1; }
@@ -80,3 +80,32 @@ bench-revb-status-case: $(STATUS_BENCH)/without_status/obj/Vflim_tb
 	    "$$(grep -c '^BENCH FAIL [0-9]* status capture' $$log || true) torn captures"; \
 	done
 	@echo "status test and capture check both fail without the repair, alone and after another run"
+
+# Sign-off's mutant check leaves one survivor in the status transmitter: the
+# snapshot loaded at every edge but its load edge. Without path delays the
+# register file then reads a newer snapshot, within the interface's bounds,
+# and every port-level check passes. The capture check must catch it.
+STATUS_MUTANT_RTL_DIR := $(ECO_DIR)/status_mutant
+STATUS_MUTANT_PATCH ?= tests/cases/status_mutant/load_inverted.patch
+STATUS_MUTANT_RUN := test=status_reset
+
+STAMP_FILES_status_mutant = $(STATUS_MUTANT_PATCH)
+STAMP_SETTINGS_status_mutant = $(STATUS_MUTANT_PATCH)
+$(STATUS_MUTANT_RTL_DIR)/.patched: $(ECO_RTL_DIR)/.patched $(STAMPS)/status_mutant.sha
+	@rm -rf $(STATUS_MUTANT_RTL_DIR) && mkdir -p $(STATUS_MUTANT_RTL_DIR)
+	@cp -r $(ECO_RTL_DIR)/rtl $(ECO_RTL_DIR)/tb $(STATUS_MUTANT_RTL_DIR)/
+	patch -p1 -F 0 -N -s --no-backup-if-mismatch -d $(STATUS_MUTANT_RTL_DIR) < $(STATUS_MUTANT_PATCH)
+	@touch $@
+
+$(STATUS_BENCH)/status_mutant/files.f: $(STATUS_MUTANT_RTL_DIR)/.patched $(BENCH_FILELIST)
+	@mkdir -p $(@D)
+	{ sed 's|^|$(STATUS_MUTANT_RTL_DIR)/|' $(BENCH_FILELIST); echo $(STATUS_MUTANT_RTL_DIR)/tb/flim_status_checker.sv; } > $@
+
+bench-revb-status-mutant-case: $(STATUS_BENCH)/status_mutant/obj/Vflim_tb
+	@$(call status_run,status_mutant,$(STATUS_MUTANT_RUN)); \
+	if [ $$status -eq 124 ] || grep -q ': watchdog$$' $$log; then \
+	  echo "status mutant: $(STATUS_MUTANT_RUN) did not finish (exit $$status)"; exit 1; fi; \
+	torn=$$(grep -c '^BENCH FAIL [0-9]* status capture' $$log || true); \
+	echo "status mutant: $(STATUS_MUTANT_RUN) ends on '$$last', $$torn torn captures"; \
+	[ $$torn -gt 0 ] || { echo "FAIL the capture check passed the snapshot loaded off its load edge"; exit 1; }; \
+	echo "the capture check catches the snapshot loaded off its load edge"
