@@ -6,7 +6,8 @@ files and lays out both of its levels afresh (specification, section
 Register-file derivative). Revision A's scripts took the SRAM columns, the
 partition's shape and the derivative's constraints as settings
 (``make layout-rf64``, settings in rf64/settings.mk and rf64/rf64.mk). Seven
-layouts led to the one that was signed off last. Each layout of the partition
+layouts led to the one that release 4.0 holds. Runs 8 to 12 tried harder
+port budgets after the status crossing repair, and none of them replaced it. Each layout of the partition
 was followed by a layout of the top around it, since the top's floorplan
 reads the partition's views.
 
@@ -77,6 +78,30 @@ Runs
      - setup +13.1 ps, hold +12.0 ps after the hold repair; SIGNOFF PASS,
        and its derivation finds every constraint at least as hard as it
        needs (below)
+   * - 8
+     - The return outputs' hold at -32 ps and the reset's setup at 350 ps,
+       from the top laid out with the status crossing repair
+     - setup +24.7 ps, hold +9.1 ps; SIGNOFF PASS
+     - SIGNOFF PASS; its derivation finds three groups kinder than it needs
+   * - 9
+     - Lanes' setup 520 ps, ``evt_ready`` hold -6 ps, return hold -66 ps
+     - setup +16.5 ps, hold +7.5 ps; sign-off misses a port buffer
+     - not signed off
+   * - 10
+     - As run 9, with no buffer taken out by setup repair at placement
+     - setup +12.6 ps, hold +3.4 ps; SIGNOFF PASS
+     - SIGNOFF PASS; its derivation finds the sweep inputs' setup kinder
+       than it needs by 46 ps
+   * - 11
+     - Every group at the hardest figure so far plus 4 to 20 ps
+     - setup +18.2 ps, hold -1.2 ps; SIGNOFF PASS
+     - SIGNOFF PASS, and its derivation finds every group at least as hard
+       as it needs; insertion 600.2 ps against the 595 ps cap, so not kept
+   * - 12
+     - As run 11, with run 7's partition core; a separate build
+     - setup +16.4 ps, hold +8.4 ps; not signed off
+     - setup +16.8 ps, hold +7.1 ps after the hold repair; insertion
+       612.7 ps, so not signed off or kept
 
 Run 0: the inner columns
 ------------------------
@@ -461,6 +486,197 @@ register, 1.3 ps under the cap) and 386.7 ps at FF, skew across the
 partitions 13.5 and 12.1 ps; SLVT 0.61% of 212,603 cells; every chain
 shifts (8 of up to 387 flops, 16 of up to 3,096); control outputs known
 after reset in the RTL and the netlist.
+
+Runs 8 to 12: budgets after the status crossing repair
+------------------------------------------------------
+
+The top laid out again around run 7's partition with revision B's status
+crossing repair (run record Status crossing under a core reset) derived
+the return outputs' hold at -32 ps and the reset's setup at 350 ps, harder
+than run 7's -26 and 326 ps. Run 8 took those two figures with the rule
+of the earlier runs, the hardest figure so far with 2 ps of margin. Its
+top then found three other groups kinder than it needed, by up to 24 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (setup / hold, ps)
+     - Top around run 7, repaired
+     - Run 8
+     - From top 8
+     - Runs 9 and 10
+     - From top 10
+     - Run 11
+     - From top 11
+   * - Lanes
+     - 480 / -27
+     - 504 / -53
+     - 516 / -18
+     - 520 / -53
+     - 494 / -31
+     - 524 / -60
+     - 466 / -54
+   * - ``evt_ready``
+     - 490 / 17
+     - 531 / 0
+     - 461 / -1
+     - 531 / -6
+     - 474 / 14
+     - 540 / -10
+     - 513 / 22
+   * - Sweep inputs
+     - 407 / 19
+     - 480 / -11
+     - 443 / 24
+     - 480 / -11
+     - 526 / 11
+     - 536 / -15
+     - 477 / -4
+   * - Return outputs
+     - 600 / -32
+     - 626 / -32
+     - 586 / -56
+     - 626 / -66
+     - 510 / -34
+     - 640 / -66
+     - 552 / -24
+   * - Reset
+     - 350 / 23
+     - 350 / -2
+     - 289 / 33
+     - 350 / -2
+     - 315 / 15
+     - 370 / -10
+     - 270 / -1
+
+Runs 9 and 10 took top 8's lane setup and ``evt_ready`` hold with a few
+picoseconds more, and the return outputs' hold 10 ps beyond its -56 ps.
+Run 9's partition failed sign-off's ``electrical`` check:
+
+::
+
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: swp_addr[7]
+
+Setup repair at placement had taken the port buffer of ``swp_addr[7]`` out
+and driven the pin's loads through two new buffers and one gate. The grade
+met the same on ``swp_addr[9]``. As there, runs 10 to 12 ran the
+partition's setup repair at placement with ``-skip_buffer_removal``, and
+run 10 kept every port buffer. Both levels of run 10 signed off, but its
+top found the sweep inputs' setup at 526 ps, 46 ps beyond the constraint
+and 83 ps beyond top 8's figure. Each new partition layout moves the top's
+strip registers and their clock, and the envelope with 2 ps of margin
+failed again on whichever group moved most.
+
+Run 11 gave every group the hardest figure so far plus 4 to 20 ps: 8 ps
+on the lane inputs' setup, the partition's tightest class, 10 to 20 ps on
+the setup of the other groups, whose slack allows it, and 4 to 10 ps on the
+holds. The flow's final timing of its partition showed the return outputs'
+hold 1.2 ps short at FF (``swp_rdata[16]``, clocked 22 ps before the
+reference register), which sign-off's own extraction did not find.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Partition, flow / sign-off (setup SS, hold FF)
+     - Top, flow after its hold repair / sign-off
+   * - 8
+     - +24.7 / +9.1 ps; SIGNOFF PASS +29.0 / +8.8 ps
+     - +14.7 / +11.6 ps; SIGNOFF PASS +3.6 / +10.6 ps (setup on
+       ``axis_tready`` into ``u_gather.credits[5]``, through two hold
+       buffers)
+   * - 9
+     - +16.5 / +7.5 ps; sign-off ``electrical`` fails (above)
+     - +15.1 / +12.1 ps; not signed off
+   * - 10
+     - +12.6 / +3.4 ps; SIGNOFF PASS +16.8 / +7.8 ps
+     - +10.9 / +11.9 ps; SIGNOFF PASS +14.6 / +11.1 ps
+   * - 11
+     - +18.2 / -1.2 ps; SIGNOFF PASS +20.6 / +7.7 ps
+     - +13.1 / +11.6 ps; SIGNOFF PASS +8.9 / +11.3 ps; with the hold
+       repair's margin at 10 ps, +14.8 / +10.1 ps and SIGNOFF PASS +9.7 /
+       +9.5 ps
+   * - 12
+     - +16.4 / +8.4 ps; not signed off
+     - +16.8 / +7.1 ps; not signed off
+
+The derivation from top 11 passes against both constraint files
+(``make check-port-budget-rf64``), the closest group being the lane
+inputs' hold, 6 ps inside its -60 ps. Its case still fails as it must.
+
+::
+
+    pass lanes hold: -min -60 holds -54 derived from rf64 (u_part5/evt_data[47])
+    pass sweep setup: -max 536 holds 477 derived from rf64 (u_part0/swp_valid)
+    pass return hold: -min -66 holds -24 derived from rf64 (u_part2/init_done)
+    PASS port budgets
+
+The own checks on it did not pass. Flat timing missed setup by 0.7 ps at SS
+from ``axis_tready`` into ``u_out_buffer.axis_tdata[20]``, a path that
+carries five hold buffers from the flow's repairs and the top's hold
+repair. Flat, the stream inputs' budget counts from the mean arrival of
+every register, 81 ps after the strip's output flops. The top's hold
+repair with a margin of 10 ps in place of 12 (given on the command line
+for this trial) changed 574 cells in place of 901, and flat timing passed by 0.6 ps on the same path (still through five
+hold buffers), but the clock insertion check then failed:
+
+::
+
+    insertion 600.2, skew across partitions 27.8 (spread of latest 27.8, of all partition registers 41.3)
+    core clock FAIL at SS: insertion 600 ps (limit 595), skew across partitions 28 ps between mean arrivals (limit 100)
+
+Partitions 4 and 5 take the clock 21 ps after partitions 0 to 3 at their
+pins (345.2 against 323.5 ps at SS). The tree branch that feeds them,
+``clock_partitions_2_5``, is routed for 28.9 um of its 109.3 um on M4 and
+11.3 um on M7, where its three sister branches run on M6 alone (96 to
+97 um). Run 11's partition came out 0.108 um wider than run 7's, and the
+top's channels narrowed from 10.152 to 10.044 um. Why the router left M6 on that one
+branch was not found. The top's own trunk script places the branch
+buffers, but it gives the router no layer for the branch nets.
+
+Run 12 kept run 11's budgets and setup repair and held the partition's
+core at run 7's 81.000 x 153.360 um, so that the top's floorplan came out
+as run 7's (738.720 x 179.550 um, channels 10.152 um). It was laid out in
+a separate build and not signed off. The partition's flow timing closed
+(setup +16.4 ps, hold +8.4 ps), and the partition tree now reached every
+partition pin within 9 ps (332.9 to 342.2 ps at SS). Flat timing passed
+(setup +37.2 ps, hold +8.4 ps), but the insertion check failed on the
+other side of the tree:
+
+::
+
+    insertion 612.7, skew across partitions 10.4 (spread of latest 10.4, of all partition registers 22.8)
+    core clock FAIL at SS: insertion 613 ps (limit 595), skew across partitions 10 ps between mean arrivals (limit 100)
+
+The latest registers were one port band's spare flops
+(``spare_band1_r0c5_flop`` at 612.7 ps, 23 flops past 590 ps), whose tree
+starts at the end of the strip's delay. Run 7's top had its latest
+register 1.3 ps under the cap. Of the tops checked since, the repaired
+top around it came out 3.2 ps under, and runs 11 and 12 came out 5.2 and
+17.7 ps over, each time at a different end of the tree. The top's clock
+tree, not the budgets, is what a new layout of the derivative must fix
+first. Runs 8 and 10 were not checked for insertion.
+
+The derivative therefore stays at run 7's partition and the top laid out
+around it with the status crossing repair, which signed off and passed
+every own check but the port budget check. Runs 8 to 12 changed only the
+derivative's constraints and settings, which went back to run 7's, and
+make rebuilt that layout. Both levels signed off again, with the record
+check passing against the figures recorded for it:
+
+::
+
+    SIGNOFF PASS flim_partition_rf64: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS flim_top_rf64: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its own checks gave the figures they gave before: flat timing setup
++29.2 ps and hold +8.7 ps, insertion 591.8 ps with 6.4 ps of skew, the
+committed tables unchanged, and the port budget check failing on the same
+two groups (return hold -32 ps, reset setup 350 ps).
+
+Run 11's wider budgets, setup repair that keeps the port buffers and run
+7's outline are where the next layout of the derivative can start, once
+its top's clock tree has margin against the cap.
 
 Landing tests
 -------------

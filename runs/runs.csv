@@ -67,3 +67,8 @@ status-rf64-top,signoff,0.0260,,0.0114,,0,,25206,5cbd9d8,derivative's top laid o
 status-port-budget,own check,,,,,,,,5cbd9d8,check-port-budget-revb failed on the new dual top: evt_ready hold -8 ps derived against 11; budget moved to -8 and partitions A and B signed off again
 ci-1b148b4,landing tests,,,,,,,,1b148b4,25 passed in 1062 s from a clean clone with empty HOME beside the derivative's and the port budget own checks
 ci-1cfd6fd,landing tests,,,,,,,,1cfd6fd,25 passed in 846 s from a clean clone with empty HOME
+rf64-run8,sign-off PASS --record,0.0036,0.000,0.0106,,0,,,f673c26,derivative partition and top with return hold -32 ps and reset setup 350 ps (working-tree constraints on f673c26); partition +29.0/+8.8 ps; its top derives three groups kinder; not kept
+rf64-run10,sign-off PASS --record,0.0146,0.000,0.0111,,0,,,f673c26,lanes 520 ps / ready hold -6 ps / return hold -66 ps with setup repair keeping port buffers (run 9 failed electrical on swp_addr[7]); its top derives sweep setup 526 ps against 480; not kept
+rf64-run11,sign-off PASS --record,0.0089,0.000,0.0113,,0,,,f673c26,every group 4 to 20 ps beyond the envelope; port budget check passes; flat setup -0.7 ps (+0.6 ps with hold repair margin 10); clock insertion 600.2 ps against 595; not kept
+rf64-run12,layout,0.0168,0.000,0.0071,0,0,,,f673c26,run 11 with run 7's partition core in a separate build; flat timing passes; clock insertion 612.7 ps at a port band's spare flops; not signed off or kept
+ci-65c49b9,landing tests,,,,,,,,65c49b9,clean clone .ci/run with empty HOME: 25 passed 0 failed in 874 s beside the derivative's own checks

@@ -190,17 +190,8 @@ the 50 rerouted. Both checks pass with ``--only frozen,crossings`` and in the
 second whole run.
 
 Every top now leaves a second surviving mutant (28 of 30): the status
-transmitter's snapshot loaded at every edge but its load edge. The register
-file then takes a newer value, and the fresh-reset flag can be lost, so a
-configuration resend after a core reset is missed when no capture falls
-inside the reset. Applied by hand to a copy of revision B's RTL, the mutant
-fails both runs of the status test with the capture checker (309 and 319
-capture failures, and lifetime codes off after the lost resend in the
-``reset_config`` run), but the run that sign-off's mutant check drew for it
-(``reset_config`` with the status case, random initial values, seed 1)
-passed. The capture checker reads inside the design, which sign-off's bench
-may not. A port-level test that makes the loss certain is still to be
-written.
+transmitter's snapshot loaded at every edge but its load edge. It is
+answered in the section The surviving status mutant below.
 
 Port budgets
 ------------
@@ -247,5 +238,48 @@ in signoff/pending:
 By the derivation's estimate the partition alone has +24.8 ps and
 +407.5 ps at those budgets. The check holds the partition's flow
 constraints as well as its sign-off ones, so the repair is a new partition
-run at the harder budgets, followed by the top's. It was not made in this
-run.
+run at the harder budgets, followed by the top's. Five such layouts of both
+levels followed, and none of them replaced this one (run record Layout of
+the register-file derivative, section Runs 8 to 12).
+
+The surviving status mutant
+---------------------------
+
+Sign-off's mutant check draws, in every top with the repair, the status
+transmitter's load condition inverted: the held snapshot then takes the
+core's data at every edge but the load edge. The first look at it applied
+the inversion to the handshake module as a whole, which also hits the
+configuration transmitter. That copy lost ``GATE_DT`` writes and gave wrong
+lifetime codes in ``reset_config``, which read as a lost resend after a
+core reset. The sign-off mutant sits in the status transmitter alone, and a
+copy with only that change behaves differently.
+
+A probe on that copy, with references inside the design and so outside the
+project's bench (not kept in the project), waited for a capture and then applied a minimum-length core
+reset at 801 offsets from 0 to 40 ns, at the core periods of both 1.04 and
+1.12 GHz. In every one the register file captured a snapshot with the
+fresh-reset flag during the reset, and the configuration was sent again. A
+lost flag needs 19 core periods from a capture to the transmitter's next
+load, and the handshake gives 13.8 to 14.9 ns. What the ports show is a
+snapshot up to one transfer newer than the real design's, and
+``CFG_PENDING`` clearing for the last time 24 ns (one transfer) sooner after
+the reset, both within the interface's bounds, which are upper bounds only.
+The existing status runs pass on it, as sign-off found.
+
+The mutant's fault is physical: the held data changes while the register
+file may take it. The capture check catches it at once:
+
+::
+
+    status mutant: test=status_reset ends on 'BENCH PASS', 882 torn captures
+    the capture check catches the snapshot loaded off its load edge
+
+``make bench-revb-status-mutant-case`` applies the change to a copy of
+revision B and fails unless the capture check fails. With a patch that adds
+the parameter but leaves the load condition alone it failed as it must
+(``FAIL the capture check passed the snapshot loaded off its load edge``).
+The capture check reaches inside the design, which the sign-off bench may
+not, so the mutant stays a survivor of sign-off's check and a listed miss.
+A port-level check of ``CFG_PENDING``'s timing would hold the RTL's own
+latency, not the interface's bound, with less than one fabric cycle of
+margin, and was not added.

@@ -77,7 +77,10 @@ the `evt_ready` hold budget of -8 ps that the new dual-edge top derives, and
 derives. The own checks passed on every new layout but one, the
 derivative's port budget check, which stands in signoff/pending. The
 figures are in the table "After the status crossing repair" below. No
-release run has been made of these layouts yet.
+release run has been made of these layouts yet. Since then, five more
+layouts of the derivative tried to close its port budget check and none
+was kept, and the status mutant that every repaired top leaves stands as
+a listed miss with a case of its own (both under Open, below).
 
 Release 3.0 (commit 3c7848a) added the dual-edge top and the port budgets of
 the shared partition derived from the three tops that place it.
@@ -209,17 +212,18 @@ Open:
   repair; their sign-off and own checks ran in the working build.
 * The repaired tops' mutant check leaves a second survivor in every top
   (28 of 30, control 20 of 20; the derivative 19 of 20): the status
-  transmitter's snapshot loaded at every edge but its load edge. In a
-  zero-delay simulation the register file then takes a newer value, and the
-  fresh-reset flag can be lost, so a configuration resend after a core reset
-  is missed only when no capture falls inside the reset. Applied to a copy,
-  the mutant fails both runs of `make bench-revb-status` (over 300 capture
-  check failures each, and wrong lifetime codes after the lost resend), but
-  the run that sign-off's mutant check drew for it, with random initial
-  values and seed 1, passed; the capture checker reaches inside the design
-  and cannot be part of the sign-off bench. A port-level test that makes the
-  loss certain (a minimum-length core reset just after a capture, then
-  `START_EN` checked) is not written yet.
+  transmitter's snapshot loaded at every edge but its load edge. It is a
+  listed miss of the sign-off bench. In a simulation without path delays the
+  register file then takes a snapshot up to one transfer newer, and
+  `CFG_PENDING` clears one transfer (24 ns) sooner, both inside the
+  interface's bounds, so no port-level check can fail on it. The
+  configuration resend is not lost: a core reset of the minimum length
+  always holds a capture of the fresh-reset flag (a probe of 801 reset
+  offsets at each of 1.04 and 1.12 GHz, not kept in the project). The
+  capture check catches it
+  (`make bench-revb-status-mutant-case`: 882 torn captures), but it
+  reaches inside the design, which sign-off's bench may not (run record
+  Status crossing under a core reset).
 * The sign-off crossing entry for `ahb_hresetn` into the register file's
   own flops is of scheme `other`, taken on its reason and printed as not
   verified: naming the pin in the synchronizer's entry makes the sign-off
@@ -228,9 +232,16 @@ Open:
   with the status crossing repair: it derives the return outputs' hold at
   -32 ps and the reset's setup at 350 ps, harder than the partition's -26
   and 326 ps. By the derivation's estimate the partition alone meets both
-  (+24.8 and +407.5 ps), but the check holds the flow constraints too, so
-  the fix is a new partition run at the harder budgets, and then the top's.
-  It stands in signoff/pending; the derivative's other own checks pass.
+  (+24.8 and +407.5 ps), but the check holds the flow constraints too. Five
+  new layouts (runs 8 to 12) did not close it. With 2 ps of margin each new
+  top found other groups kinder than it needed, by up to 46 ps. Run 11,
+  with every group 4 to 20 ps beyond the hardest figure so far, passed the
+  check and sign-off of both levels, but its top's clock insertion came to
+  600.2 ps against the 595 ps cap, and run 12, with run 7's outline, to
+  612.7 ps at the other end of the tree. The derivative stays on run 7's
+  partition and its repaired top, and its top's clock tree needs margin
+  before the budgets can close (run record Layout of the register-file
+  derivative, section Runs 8 to 12). It stands in signoff/pending.
 * The grade partition's setup at SS is +4.9 ps at its lane budget as
   derived from the grade's top laid out with the status crossing repair
   (516 ps), under the grade's +10 ps aim; in the release, at 497 ps, it was
@@ -265,8 +276,9 @@ Open:
   the aim, and from a clean clone of e124ca9, with one port budget check
   beside them for their first minutes, 986 s (24 passed). With the check
   of revision B's top constraints added (a few seconds), 25 passed in
-  1,062 s from a clean clone of 1b148b4, beside two own-check runs, and in
-  846 s from a clean clone of 1cfd6fd.
+  1,062 s from a clean clone of 1b148b4, beside two own-check runs, in
+  846 s from a clean clone of 1cfd6fd, and in 874 s from a clean clone of
+  65c49b9, beside the derivative's own checks.
 * The derivative's outline is not yet a sign-off goal: its locked limits
   hold no outline, and the project's configurations of the two levels do
   not add one. `make check-targets-rf64` holds the outline instead.
@@ -493,14 +505,14 @@ verdict `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing tests that `.ci/run` calls: design, bench, coverage and mutant checks of the partition and the top's bench, the partition's flow through global placement with its placed checks and equivalence with the RTL, early sign-off of both levels, the floorplan and scan target checks, the reference model's tests, and for the 1.12 GHz grade the partition through placement with its placed checks and equivalence, the early sign-off of both levels and the path-class report's case, and the queue reach proof with its case, for the dual-edge top its early sign-off on its placed database and its floorplan and scan target check with its case, and for the register-file derivative its partition's early sign-off and floorplan check with its cases, and the check that revision B's top constraints are as generated (25 steps; 846 s from a clean clone of 1cfd6fd with empty HOME; each step prints its time) |
+| `make test` | the landing tests that `.ci/run` calls: design, bench, coverage and mutant checks of the partition and the top's bench, the partition's flow through global placement with its placed checks and equivalence with the RTL, early sign-off of both levels, the floorplan and scan target checks, the reference model's tests, and for the 1.12 GHz grade the partition through placement with its placed checks and equivalence, the early sign-off of both levels and the path-class report's case, and the queue reach proof with its case, for the dual-edge top its early sign-off on its placed database and its floorplan and scan target check with its case, and for the register-file derivative its partition's early sign-off and floorplan check with its cases, and the check that revision B's top constraints are as generated (25 steps; 874 s from a clean clone of 65c49b9 with empty HOME, beside the derivative's own checks; each step prints its time) |
 | `make all` | every result from committed files: every level of both revisions, the dual-edge top and the register-file derivative to GDS, the pictures and the hand-off views |
 | `make signoff` | both levels of revisions A and B, the dual-edge top and both levels of the 1.12 GHz grade and of the register-file derivative through the sign-off command, one at a time, and the project's own checks on every revision (flat timing, clock insertion and skew, SLVT share, scan shift, reset of control outputs, equivalence of the final netlists, revision B's routing, base-layer, proof and bench checks, the dual's floorplan and scan targets, tables and hand-off views, and the grade's floorplan and scan targets, tables, stream-stage case, lockstep with revision B, push-during-pop cases and lane budget check, each with its case), then the shared partition's port budget check against the three tops that place it, with its case, and every own check of the register-file derivative; `SIGNOFF_FLAGS=--release` makes it the release run |
 | `make layout-fast`, `make signoff-fast`, `make checks-fast-all`, `make classes-fast` | the grade's layout to GDS; its sign-off followed by its own checks; its own checks alone; the worst slack of each path class at placement and on the routed levels |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and plain SDC of each mode and corner of each level and revision under `build/handoff`, each folder with a manifest of sizes and SHA-256; then reads every SDC in a fresh timing session (`check-handoff-constraints`) and its must-fail case |
 | `make spare-map`, `make pin-order` | the spare map and pin order tables in doc/generated, from the final databases |
 | `make bench`, `make bench-four-state` | the testbench runs in Verilator and in the four-state simulator |
-| `make bench-revb-status`, `make bench-revb-status-case` | revision B's status test through long and minimum-length core resets, with the checker that no snapshot is taken less than a core period after it changed; the same without the repair, which must fail on both |
+| `make bench-revb-status`, `make bench-revb-status-case`, `make bench-revb-status-mutant-case` | revision B's status test through long and minimum-length core resets, with the checker that no snapshot is taken less than a core period after it changed; the same without the repair, which must fail on both; the status test with the snapshot loaded off its load edge, on which the capture check must fail |
 | `make constraints-revb`, `make check-constraints-revb` | revision B's top constraints, written from revision A's and the fabric reset's bound; the check that the committed files are as written |
 | `make model` | the protocol models: the bank pipeline of both revisions, and the crossings of revision B, of revision A, of revision A under fabric resets alone and of revision B with each limit one step tighter, each with the outcome it must have |
 | `make check-queue-reach`, `make bench-push-pop-case` | the formal decision of every push during a pop in each bank queue; the bench's cases of mutant 15 and of a short cover |
