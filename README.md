@@ -287,7 +287,9 @@ Open:
   6.4 ps) in its top laid out with the status crossing repair: the latest register is in the
   strip, at the end of its detour, and the partitions' own tree is about
   30 ps longer than revision A's. The plan's estimate was 573 ps. No
-  trunk change was tried.
+  trunk change was tried. Two later layouts that were not kept (runs 11
+  and 12) came out at 600.2 and 612.7 ps, over the cap, at partitions 4
+  and 5 and at a port band's spare flops.
 * The derivative's clock tree was judged before routing by the flow's own
   timing after the tree (partition clock pins about 325 ps at SS, as in
   revision A, and the partition's own tree 29 ps longer), not by
