@@ -220,10 +220,9 @@ Open:
   configuration resend is not lost: a core reset of the minimum length
   always holds a capture of the fresh-reset flag (a probe of 801 reset
   offsets at each of 1.04 and 1.12 GHz, not kept in the project). The
-  capture check catches it
-  (`make bench-revb-status-mutant-case`: 882 torn captures), but it
-  reaches inside the design, which sign-off's bench may not (run record
-  Status crossing under a core reset).
+  capture check catches it (`make bench-revb-status-mutant-case`: 882
+  torn captures), but it reaches inside the design, which sign-off's bench
+  may not (run record Status crossing under a core reset).
 * The sign-off crossing entry for `ahb_hresetn` into the register file's
   own flops is of scheme `other`, taken on its reason and printed as not
   verified: naming the pin in the synchronizer's entry makes the sign-off
