@@ -31,23 +31,25 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
 # Port budgets
 # Each group takes the hardest budget that the derivative's top has derived
-# for it over its layouts, with 2 ps of margin (make check-port-budget-rf64,
-# and the specification, section Port budgets of the register-file
-# derivative). The top's arrivals at our pins moved by up to 47 ps from one
-# layout of the top to the next, so one layout's figures would not hold for
-# the next. The sweep inputs' setup and evt_ready's hold were the two that
-# the sixth top still found kinder (469 and 10 ps); they take another 11 and
-# 10 ps beyond it, which their classes' slack affords. The placement and repair constraints carry the same figures.
+# for it over its layouts, plus a margin (make check-port-budget-rf64, and
+# the specification, section Port budgets of the register-file derivative).
+# The top's arrivals at our pins moved by up to 47 ps from one layout of the
+# top to the next, so one layout's figures would not hold for the next, and
+# 2 ps of margin failed again on whichever group moved most. Every group
+# therefore takes the hardest figure of the top's layouts so far plus 8 ps
+# on the lane inputs' setup, the partition's tightest class, 10 to 20 ps on
+# the setup of the other groups, whose slack allows it, and 4 to 10 ps on
+# the holds. The placement and repair constraints carry the same figures.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # Event lanes, north edge
 set lane_inputs [get_ports {evt_valid* evt_data*}]
 set lane_outputs [get_ports evt_ready*]
-set_input_delay {*}$core -max 504 $lane_inputs
-set_input_delay {*}$core -min -53 $lane_inputs
-set_output_delay {*}$core -max 531 $lane_outputs
-set_output_delay {*}$core -min 0 $lane_outputs
+set_input_delay {*}$core -max 524 $lane_inputs
+set_input_delay {*}$core -min -60 $lane_inputs
+set_output_delay {*}$core -max 540 $lane_outputs
+set_output_delay {*}$core -min -10 $lane_outputs
 
 # Sweep and reset, south edge
 # Shift mode gives these inputs no hold budget at all, so their minimum
@@ -55,12 +57,12 @@ set_output_delay {*}$core -min 0 $lane_outputs
 set sweep_inputs [get_ports {swp_valid swp_addr*}]
 set return_outputs [get_ports {swp_rdata* swp_rvalid swp_merge init_done}]
 set reset_input [get_ports core_rst_n]
-set_input_delay {*}$core -max 480 $sweep_inputs
-set_input_delay {*}$core -min -11 $sweep_inputs
-set_output_delay {*}$core -max 626 $return_outputs
-set_output_delay {*}$core -min -26 $return_outputs
-set_input_delay {*}$core -max 326 $reset_input
-set_input_delay {*}$core -min -2 $reset_input
+set_input_delay {*}$core -max 536 $sweep_inputs
+set_input_delay {*}$core -min -15 $sweep_inputs
+set_output_delay {*}$core -max 640 $return_outputs
+set_output_delay {*}$core -min -66 $return_outputs
+set_input_delay {*}$core -max 370 $reset_input
+set_input_delay {*}$core -min -10 $reset_input
 
 # Scan, south edge
 # Half the cycle, as in functional sign-off. scan_en stays free here, so that

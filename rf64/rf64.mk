@@ -44,6 +44,9 @@ include rf64/settings.mk
 # no names of their own, since those serve only revision B's metal change.
 RF64_SETTINGS := \
   SRAM_MACRO=fakeregfile_64x64 SRAM_COLUMNS='$(RF64_SRAM_COLUMNS)' PARTITION_SHAPE='$(RF64_PARTITION_SHAPE)' \
+  CORE_SIZE='$(RF64_PARTITION_CORE)' SETUP_REPAIR_ARGS_flim_partition='$(RF64_PARTITION_SETUP_REPAIR_ARGS)' \
+  CLOCK_TRUNK_flim_top=rf64/top_trunk.tcl CTS_FILES_flim_top='flow/top_trunk.tcl rf64/top_trunk.tcl' \
+  CLOCK_BAND_HOP=$(RF64_CLOCK_BAND_HOP) \
   ECO_ENABLES_flim_partition=0 \
   FLOW_COMMON='$(FLOW_COMMON) rf64/settings.mk' \
   DESIGN_FILES_flim_partition='$(call design_files,flim_partition_rf64)' \
