@@ -102,6 +102,13 @@ Runs
      - setup +16.4 ps, hold +8.4 ps; not signed off
      - setup +16.8 ps, hold +7.1 ps after the hold repair; insertion
        612.7 ps, so not signed off or kept
+   * - 13
+     - As run 12, with the port bands' clock taken from the strip's
+       detour after its second hop
+     - setup +16.4 ps, hold +8.4 ps; SIGNOFF PASS
+     - setup +16.2 ps, hold +11.3 ps after the hold repair; SIGNOFF PASS;
+       insertion 570.2 ps; its derivation finds the sweep inputs' setup
+       kinder than it needs by 17 ps
 
 Run 0: the inner columns
 ------------------------
@@ -677,6 +684,82 @@ two groups (return hold -32 ps, reset setup 350 ps).
 Run 11's wider budgets, setup repair that keeps the port buffers and run
 7's outline are where the next layout of the derivative can start, once
 its top's clock tree has margin against the cap.
+
+Run 13: the port bands' clock from the detour
+---------------------------------------------
+
+Run 13 is run 12 with one change at the top. Revision A's trunk script
+feeds the roots of the port bands' trees from the end of the strip's
+detour, so the band spare flops took the clock about 30 ps after every
+functional register, and in run 12 they alone set the insertion. The
+derivative's top now runs its own trunk script, which sources revision
+A's and then moves the input of the band root ``clock_band`` from the
+detour's last net to the net after its second hop
+(``RF64_CLOCK_BAND_HOP`` in the derivative's settings). Hops 1 and 3 both
+sit on the centre line, so the root's wire is as long as before. A spare
+flop times no path until a metal change connects it; a change that
+launches a lane path from a band spare must check its hold into the
+partition, since the spare now sees the clock about 35 ps before the
+strip's registers.
+
+The partition's settings went into the derivative's settings file in
+place of the command line of runs 8 to 12: its core at run 7's 81.000 x
+153.360 um and setup repair at placement with ``-skip_buffer_removal``.
+The constraints take run 11's budgets (lanes 524 / -60, ``evt_ready``
+540 / -10, sweep 536 / -15, return 640 / -66, reset 370 / -10 ps). The
+partition's layout came out as run 12's, with the same flow timing, and
+the top's outline as run 7's (738.720 x 179.550 um, channels 10.152 um;
+``make check-targets-rf64``: 10 of 10 and 11 of 11).
+
+All of the following ran in the working build at ``THREADS=4`` on the
+files of commit 62d007f. Both levels signed off with ``--record``:
+
+::
+
+    SIGNOFF PASS flim_partition_rf64: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS flim_top_rf64: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The partition's setup at SS is +21.8 ps (``evt_valid[2]`` into
+``g_lane[2].u_slice.skid_entry[2]``), its hold +8.0 ps, its mutants 30 of
+30 and 20 of 20, its IR drop 0.18%. The top's setup at SS is +15.2 ps
+(``axis_tready`` into ``u_gather.credits[5]``), its hold +11.3 ps, its IR
+drop 1.56%, its mutants 28 of 30 and 19 of 20 with the three listed
+survivors, its power 470.2 mW. ``make checks-rf64``:
+
+::
+
+    flat timing PASS over 4 corner and mode sessions: worst setup 34.0 ps, worst hold 8.4 ps, worst lane-input hold 53.8 ps
+    core clock PASS at SS: insertion 570 ps (limit 595), skew across partitions 11 ps between mean arrivals (limit 100)
+
+The latest register is now the strip's (570.2 ps; strip mean 565.6 ps,
+partitions' means 541.8 to 552.7 ps), and the band spares take the clock
+at about 530 ps. At FF the insertion is 367.2 ps with 9.0 ps of skew.
+SLVT is 2.82% of 210,297 cells, every chain shifts, and the control
+outputs are known after reset. ``make check-targets-rf64-case``,
+``equivalence-final-rf64``, ``handoff-rf64``, ``bench-rf64``,
+``bench-rf64-mutants`` (every mutant caught), ``lockstep-rf64`` and its
+case passed; ``make check-rf64-generated`` failed on the spare maps
+until they were written again from these layouts, and the pin orders did
+not change.
+
+The port budget check failed on one group:
+
+::
+
+    FAIL sweep setup: -max 536 is kinder than 553 derived from rf64 (u_part7/swp_addr[6])
+    pass return hold: -min -66 holds -38 derived from rf64 (u_part5/swp_rdata[9])
+    pass reset setup: -max 370 holds 344 derived from rf64 (u_part7/core_rst_n)
+    FAIL port budgets kinder than a top needs
+
+The two groups that had stopped the derivative since the status crossing
+repair, the return outputs' hold and the reset's setup, now pass with 28
+and 26 ps to spare. The sweep inputs' setup, derived at 477 ps from top 11,
+came out at 553 ps. The sweep bus launches from strip registers, whose
+mean arrival at SS is 565.6 ps here against 554.9 ps in the repaired top
+around run 7 (``make checks-rf64`` on each); the rest of the 76 ps by
+which the figure moved from top 11 was not traced. At the derived 553 ps the partition alone
+still has +23.9 ps of setup slack on those inputs, so the group needs a
+harder constraint and a new partition layout, not a change of design.
 
 Landing tests
 -------------

@@ -72,3 +72,4 @@ rf64-run10,sign-off PASS --record,0.0146,0.000,0.0111,,0,,,f673c26,lanes 520 ps 
 rf64-run11,sign-off PASS --record,0.0089,0.000,0.0113,,0,,,f673c26,every group 4 to 20 ps beyond the envelope; port budget check passes; flat setup -0.7 ps (+0.6 ps with hold repair margin 10); clock insertion 600.2 ps against 595; not kept
 rf64-run12,layout,0.0168,0.000,0.0071,0,0,,,f673c26,run 11 with run 7's partition core in a separate build; flat timing passes; clock insertion 612.7 ps at a port band's spare flops; not signed off or kept
 ci-65c49b9,landing tests,,,,,,,,65c49b9,clean clone .ci/run with empty HOME: 25 passed 0 failed in 874 s beside the derivative's own checks
+rf64-run13,sign-off PASS --record,0.0152,0.000,0.0113,0,0,,,62d007f,run 12 with the port bands' clock from the detour's second hop; flat timing +34.0/+8.4 ps; insertion 570.2 ps; port budget check fails on sweep setup 553 ps against 536

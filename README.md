@@ -80,7 +80,15 @@ figures are in the table "After the status crossing repair" below. No
 release run has been made of these layouts yet. Since then, five more
 layouts of the derivative tried to close its port budget check and none
 was kept, and the status mutant that every repaired top leaves stands as
-a listed miss with a case of its own (both under Open, below).
+a listed miss with a case of its own (both under Open, below). The
+thirteenth layout of the derivative, from the files of commit 62d007f,
+takes the port bands' clock from the strip's detour before its end, which
+brings the top's insertion to 570.2 ps against the 595 ps cap. Both of its
+levels gave SIGNOFF PASS with `--record` in the working build, and every
+own check of the derivative passed on it but the port budget check, which
+now fails on the sweep inputs' setup in place of the two groups before
+(table "The derivative's thirteenth layout" below). The committed files
+now build this layout.
 
 Release 3.0 (commit 3c7848a) added the dual-edge top and the port budgets of
 the shared partition derived from the three tops that place it.
@@ -227,8 +235,15 @@ Open:
   own flops is of scheme `other`, taken on its reason and printed as not
   verified: naming the pin in the synchronizer's entry makes the sign-off
   command take it as asynchronous at every flop it reaches.
-* `make check-port-budget-rf64` fails on the derivative's top laid out
-  with the status crossing repair: it derives the return outputs' hold at
+* `make check-port-budget-rf64` fails on the derivative's thirteenth
+  layout: its top derives the sweep inputs' setup at 553 ps, harder than
+  the partition's 536 ps, though the partition alone keeps +23.9 ps of
+  setup slack on those inputs at 553 ps. The return outputs' hold and the
+  reset's setup now pass (derived -38 and 344 ps against -66 and 370). The
+  group needs a harder constraint and a new partition layout, whose top
+  derives every group again. It stands in signoff/pending. Before, on the
+  derivative's top laid out with the status crossing repair, the check
+  derived the return outputs' hold at
   -32 ps and the reset's setup at 350 ps, harder than the partition's -26
   and 326 ps. By the derivation's estimate the partition alone meets both
   (+24.8 and +407.5 ps), but the check holds the flow constraints too. Five
@@ -237,10 +252,8 @@ Open:
   with every group 4 to 20 ps beyond the hardest figure so far, passed the
   check and sign-off of both levels, but its top's clock insertion came to
   600.2 ps against the 595 ps cap, and run 12, with run 7's outline, to
-  612.7 ps at the other end of the tree. The derivative stays on run 7's
-  partition and its repaired top, and its top's clock tree needs margin
-  before the budgets can close (run record Layout of the register-file
-  derivative, section Runs 8 to 12). It stands in signoff/pending.
+  612.7 ps at the other end of the tree (run record Layout of the
+  register-file derivative, sections Runs 8 to 12 and Run 13).
 * The grade partition's setup at SS is +4.9 ps at its lane budget as
   derived from the grade's top laid out with the status crossing repair
   (516 ps), under the grade's +10 ps aim; in the release, at 497 ps, it was
@@ -281,8 +294,11 @@ Open:
 * The derivative's outline is not yet a sign-off goal: its locked limits
   hold no outline, and the project's configurations of the two levels do
   not add one. `make check-targets-rf64` holds the outline instead.
-* The derivative's insertion delay is 593.7 ps at SS against the 595 ps
-  cap (skew 13.5 ps) in the release, 1.3 ps of margin, and 591.8 ps (skew
+* The derivative's insertion delay is 570.2 ps at SS against the 595 ps
+  cap (skew 11.0 ps) in its thirteenth layout, whose port band spares take
+  the clock after the detour's second hop; a metal change that launches a
+  lane path from one of them must check its hold into the partition. It
+  was 593.7 ps (skew 13.5 ps) in the release, 1.3 ps of margin, and 591.8 ps (skew
   6.4 ps) in its top laid out with the status crossing repair: the latest register is in the
   strip, at the end of its detour, and the partitions' own tree is about
   30 ps longer than revision A's. The plan's estimate was 573 ps. No
@@ -493,6 +509,26 @@ top derives, 516 ps: setup at SS +4.9 ps, from `evt_valid[0]` into
 `g_lane[0].u_slice.head_entry[1]`. Revision A's and B's partitions were
 signed off again at `evt_ready`'s hold budget of -8 ps, which the new
 dual-edge top derives; their figures are those of the tables above.
+
+### The derivative's thirteenth layout
+
+Both levels of the register-file derivative laid out again from the files
+of commit 62d007f, signed off with `--record` in the working build at
+`THREADS=4`, with the own checks on that layout (run record Layout of the
+register-file derivative, section Run 13). The outline and pins are those
+of the seventh layout.
+
+| Target | Limit | Partition | Top | Source |
+|---|---|---|---|---|
+| Core clock, setup at SS | 0.961538 ns | +21.8 ps, `evt_valid[2]` into `g_lane[2].u_slice.skid_entry[2]` | +15.2 ps, `axis_tready` into `u_gather.credits[5]` | sign-off `slack` |
+| Hold, worst corner | 0 ps | +8.0 ps | +11.3 ps | sign-off `slack` |
+| Static IR drop | 0.6% and 2.4% | 0.18% | 1.56% | sign-off `ir` |
+| Mutants, all / control | 85% / 70% | 30 of 30, 20 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
+| Power, bench workload at TT | n/a | 57.1 mW | 470.2 mW | sign-off `power` |
+| Port budgets (setup / hold, ps) | as specified | lanes 524 / -60, `evt_ready` 540 / -10, sweep 536 / -15, return 640 / -66, reset 370 / -10 | derived: lanes 501 / -27, `evt_ready` 468 / 4, sweep 553 / 22, return 583 / -38, reset 344 / 23; the sweep setup fails | `make check-port-budget-rf64` |
+| Core insertion delay, skew | 595 ps, 100 ps | n/a | 570.2 ps and 11.0 ps at SS, 367.2 ps and 9.0 ps at FF | `make checks-rf64` |
+| Flat timing across the hierarchy | 0 ps | n/a | setup +34.0 ps, hold +8.4 ps, lane-input hold +53.8 ps | `make checks-rf64` |
+| SLVT share, all levels | 25% | 2.55% | 4.88% in the top's own cells, 2.82% over 210,297 cells | `make checks-rf64` |
 
 ## Building and testing
 
