@@ -109,6 +109,13 @@ Runs
      - setup +16.2 ps, hold +11.3 ps after the hold repair; SIGNOFF PASS;
        insertion 570.2 ps; its derivation finds the sweep inputs' setup
        kinder than it needs by 17 ps
+   * - 14
+     - As run 13, with the sweep inputs' setup at 563 ps; a separate build
+     - setup +18.4 ps, hold -9.1 ps at FF; sign-off ``slack`` alone fails
+       hold (-9.9 ps)
+     - setup +13.6 ps, hold +12.0 ps after the hold repair; sign-off
+       ``slack`` alone passes, and its derivation finds every group at
+       least as hard as it needs; not kept
 
 Run 0: the inner columns
 ------------------------
@@ -760,6 +767,40 @@ around run 7 (``make checks-rf64`` on each); the rest of the 76 ps by
 which the figure moved from top 11 was not traced. At the derived 553 ps the partition alone
 still has +23.9 ps of setup slack on those inputs, so the group needs a
 harder constraint and a new partition layout, not a change of design.
+
+Run 14: the sweep inputs at 563 ps
+----------------------------------
+
+Run 14 took run 13's derived 553 ps for the sweep inputs' setup plus 10
+ps, in both constraint files, and changed nothing else. It was laid out
+in a separate build at ``THREADS=4``; only sign-off's ``slack`` group ran
+on each level, as the port budget check needs. Its top derived every
+group at least as hard as the constraints, the sweep inputs' setup now at
+490 ps, 63 ps from run 13's figure:
+
+::
+
+    pass sweep setup: -max 563 holds 490 derived from rf64 (u_part7/swp_valid)
+    pass return hold: -min -66 holds -35 derived from rf64 (u_part2/init_done)
+    pass reset setup: -max 370 holds 340 derived from rf64 (u_part0/core_rst_n)
+    PASS port budgets
+
+Its partition missed hold at FF, in the flow's final timing (-9.1 ps) and
+at sign-off:
+
+::
+
+    hold/func/FF: -0.009939 ns (at least 0), evt_data[1] to g_lane[0].u_slice.skid_bank[4]$_DFFE_PP_/D; 2 of 7369 endpoints miss, by 0.01969 ns in all
+
+Both misses run from lane 0's data inputs, whose -60 ps hold budget is
+the partition's hardest, into skid registers that take the clock 16.8 ps
+after the partition's mean (108.3 against 91.5 ps at FF in the flow's
+report). The hold repair after the clock tree had left them 10 ps of
+margin, which routing took. The top has a hold repair on its routed
+database (the ECO stage); the partition has none, so run 14 was not kept.
+A partition hold repair on the routed database, run on both the
+derivative's partition and its views, is the next change to try with
+these budgets.
 
 Landing tests
 -------------

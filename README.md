@@ -241,7 +241,10 @@ Open:
   setup slack on those inputs at 553 ps. The return outputs' hold and the
   reset's setup now pass (derived -38 and 344 ps against -66 and 370). The
   group needs a harder constraint and a new partition layout, whose top
-  derives every group again. It stands in signoff/pending. Before, on the
+  derives every group again. A trial at 563 ps (run 14, not kept) passed
+  the check, but its partition missed hold at FF by 9.9 ps on two lane
+  inputs, and the partition has no hold repair on its routed database. It
+  stands in signoff/pending. Before, on the
   derivative's top laid out with the status crossing repair, the check
   derived the return outputs' hold at
   -32 ps and the reset's setup at 350 ps, harder than the partition's -26
