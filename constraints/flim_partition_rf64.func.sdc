@@ -49,7 +49,7 @@ set_output_delay {*}$core -min -10 $lane_outputs
 set sweep_inputs [get_ports {swp_valid swp_addr*}]
 set return_outputs [get_ports {swp_rdata* swp_rvalid swp_merge init_done}]
 set reset_input [get_ports core_rst_n]
-set_input_delay {*}$core -max 536 $sweep_inputs
+set_input_delay {*}$core -max 563 $sweep_inputs
 set_input_delay {*}$core -min -15 $sweep_inputs
 set_output_delay {*}$core -max 640 $return_outputs
 set_output_delay {*}$core -min -66 $return_outputs

@@ -8,35 +8,40 @@ set_propagated_clock [all_clocks]
 
 set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
 
-# Strip input ports
-# Timed flat, the port budgets count from the mean arrival of every register
-# of the block, some 25 ps before the strip's own flops. The strip's flops
-# that capture a port are therefore repaired against that much more hold
-# uncertainty. Partition pins are left out, since the partitions' flops sit
-# at that mean.
+# Flops that capture input ports
+# Timed flat, the top's port budgets count from the mean arrival of every
+# register of the block, some 25 ps before the strip's own flops. The strip's
+# flops that capture a port are therefore repaired against that much more
+# hold uncertainty (ECO_PORT_HOLD_EXTRA, 0 for a level without it). Partition
+# pins are left out, since the partitions' flops sit at that mean.
 # The scan enables reach every flop and are held in functional operation,
 # so they are left out.
-set data_ports {}
-foreach port [all_inputs -no_clocks] {
-    if {[get_full_name $port] ni {scan_en scan_mode}} {
-        lappend data_ports $port
-    }
-}
-set port_flops {}
-foreach endpoint [get_fanout -from $data_ports -endpoints_only -flat] {
-    set cell [get_cells -of_objects $endpoint]
-    if {[get_property $cell ref_name] eq $::env(DESIGN) || [string match flim_partition* [get_property $cell ref_name]]} {
-        continue
-    }
-    foreach pin [get_pins -of_objects $cell] {
-        if {[get_property $pin lib_pin_name] eq "CLK"} {
-            lappend port_flops $pin
+set port_hold_extra $::env(ECO_PORT_HOLD_EXTRA)
+if {$port_hold_extra > 0} {
+    set data_ports {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_full_name $port] ni {scan_en scan_mode}} {
+            lappend data_ports $port
         }
     }
-}
-puts "port flops [llength $port_flops]"
-if {[llength $port_flops] > 0} {
-    set_clock_uncertainty -hold [expr {8 + 25}] $port_flops
+    set port_flops {}
+    foreach endpoint [get_fanout -from $data_ports -endpoints_only -flat] {
+        set cell [get_cells -of_objects $endpoint]
+        if {[get_property $cell ref_name] eq $::env(DESIGN) || [string match flim_partition* [get_property $cell ref_name]]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin lib_pin_name] eq "CLK"} {
+                lappend port_flops $pin
+            }
+        }
+    }
+    puts "port flops [llength $port_flops]"
+    if {[llength $port_flops] > 0} {
+        set_clock_uncertainty -hold [expr {8 + $port_hold_extra}] $port_flops
+    }
+} else {
+    puts "port flops: no extra hold uncertainty"
 }
 
 set eco_dir $::env(OUT)

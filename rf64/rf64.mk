@@ -39,6 +39,13 @@ include rf64/settings.mk
 -include rf64/lockstep.mk
 -include rf64/checks.mk
 
+# Levels with a hold repair on the routed database (flow/eco.mk). The
+# partition's lane inputs carry its hardest hold budget, and in the
+# fourteenth layout routing took the last 10 ps of the margin that the
+# repair after the clock tree had left them. The stage follows the final
+# one, so the earlier stages keep their stamps.
+RF64_ECO_LEVELS := flim_partition flim_top
+
 # Settings of the derivative
 # Everything not named here is revision A's. The bank increment enables keep
 # no names of their own, since those serve only revision B's metal change.
@@ -47,7 +54,7 @@ RF64_SETTINGS := \
   CORE_SIZE='$(RF64_PARTITION_CORE)' SETUP_REPAIR_ARGS_flim_partition='$(RF64_PARTITION_SETUP_REPAIR_ARGS)' \
   CLOCK_TRUNK_flim_top=rf64/top_trunk.tcl CTS_FILES_flim_top='flow/top_trunk.tcl rf64/top_trunk.tcl' \
   CLOCK_BAND_HOP=$(RF64_CLOCK_BAND_HOP) \
-  ECO_ENABLES_flim_partition=0 \
+  ECO_ENABLES_flim_partition=0 ECO_LEVELS='$(RF64_ECO_LEVELS)' \
   FLOW_COMMON='$(FLOW_COMMON) rf64/settings.mk' \
   DESIGN_FILES_flim_partition='$(call design_files,flim_partition_rf64)' \
   DESIGN_FILES_flim_top='$(call design_files,flim_top_rf64)' FLOW_SDC_flim_top=$(REVB_SDC_FLOW) \
