@@ -452,20 +452,24 @@ balance the front ends and the stream sink to these figures, not to A's:
      - SS
      - FF
    * - Insertion, latest core register
-     - 594 ps
-     - 387 ps
+     - 569 ps
+     - 371 ps
    * - Strip's registers, mean
-     - 561 ps
-     - 353 ps
+     - 562 ps
+     - 357 ps
    * - Partitions' registers, mean
-     - 543 to 557 ps
-     - 340 to 352 ps
+     - 538 to 553 ps
+     - 339 to 351 ps
    * - Skew across the eight partitions
-     - 13.5 ps
-     - 12.1 ps
+     - 14.5 ps
+     - 12.3 ps
 
 These are late arrivals with the 5% derate from ``make checks-rf64`` on the
-signed-off layout (run record Layout of the register-file derivative). The
+fifteenth layout, signed off with ``--record`` (run record Layout of the
+register-file derivative, section Run 15). The port band spares take the
+clock after the strip detour's second hop, about 35 ps before the strip's
+registers, so a metal change that launches a lane path from one of them
+must check its hold into the partition. The
 hand-off views are gathered under ``build/handoff/flim_partition_rf64`` and
 ``build/handoff/flim_top_rf64`` by ``make handoff-rf64``, which also loads
 each plain constraint file in a fresh timing session.

@@ -1469,10 +1469,14 @@ The top's arrivals at the partition's pins moved by up to 47 ps from one
 layout of the top to the next, because a new partition view moves the
 top's strip registers and with them the mean arrival that every budget
 counts from. Each group therefore takes the hardest figure that any layout
-derived, with 2 ps of margin. The sweep inputs' setup and ``evt_ready``'s
-hold, which the sixth layout's top still found kinder than it needed, take
-another 11 and 10 ps beyond that figure, and the derivation from the
-seventh top finds every group at least as hard as it needs.
+derived, with a margin: 8 ps on the lane inputs' setup, the partition's
+tightest class, 10 to 20 ps on the setup of the other groups, and 4 to
+10 ps on the holds. With 2 ps, each new top found some group kinder than
+it needed. The partition's routed database gets the same hold repair as
+the top's, since routing took the last of the margin that the repair after
+the clock tree had left the lane inputs at their -60 ps. The derivation
+from the fifteenth layout's top finds every group at least as hard as it
+needs.
 
 .. list-table::
    :header-rows: 1
@@ -1483,25 +1487,25 @@ seventh top finds every group at least as hard as it needs.
      - Hold (-min)
      - Set by
    * - ``evt_valid``, ``evt_data``
-     - 504 ps
-     - -53 ps
+     - 524 ps
+     - -60 ps
      - The top's 385 ps port budget, its lane buffer and the spread of its
        clock path, which is longer than revision A's
    * - ``evt_ready``
-     - 531 ps
-     - 0 ps
+     - 540 ps
+     - -10 ps
      - The top's 385 ps port budget and the load on our pin
    * - ``swp_valid``, ``swp_addr``
-     - 480 ps
-     - -11 ps
+     - 563 ps
+     - -15 ps
      - The strip's sweep registers and the channel wire
    * - ``swp_rdata``, ``swp_rvalid``, ``swp_merge``, ``init_done``
-     - 626 ps
-     - -26 ps
+     - 640 ps
+     - -66 ps
      - The strip's half registers
    * - ``core_rst_n``
-     - 326 ps
-     - -2 ps
+     - 370 ps
+     - -10 ps
      - The strip's reset synchronizer
    * - ``scan_in``, ``scan_out``
      - 480 ps

@@ -24,7 +24,12 @@ resized cells, puts the fill back, destroys the wires of the touched nets
 and routes them again. The final DEF, database, netlist and SPEF are then
 written over the final stage's, so the GDS, the views and sign-off read the
 repaired layout. The layout before the repair stays in
-``build/flim_top/route/7_route.odb``. The partition is not repaired.
+``build/flim_top/route/7_route.odb``. Revision A's partition is not
+repaired. The register-file derivative's partition runs the same stage
+(``ECO_LEVELS`` of its make), without the extra uncertainty on port flops
+below, which serves only a level whose port budgets count from a mean
+arrival that its port flops do not share (run record Layout of the
+register-file derivative, section Run 15).
 
 A first trial padded every end that met the margin narrowly as well, which
 put 1,997 buffers into the top, nearly all on scan inputs. With

@@ -6,8 +6,10 @@ files and lays out both of its levels afresh (specification, section
 Register-file derivative). Revision A's scripts took the SRAM columns, the
 partition's shape and the derivative's constraints as settings
 (``make layout-rf64``, settings in rf64/settings.mk and rf64/rf64.mk). Seven
-layouts led to the one that release 4.0 holds. Runs 8 to 12 tried harder
-port budgets after the status crossing repair, and none of them replaced it. Each layout of the partition
+layouts led to the one that release 4.0 holds. Runs 8 to 14 tried harder
+port budgets after the status crossing repair; run 13 was kept with one
+group of its port budget check failing, and run 15, with a hold repair on
+the routed partition, closed the check. Each layout of the partition
 was followed by a layout of the top around it, since the top's floorplan
 reads the partition's views.
 
@@ -116,6 +118,12 @@ Runs
      - setup +13.6 ps, hold +12.0 ps after the hold repair; sign-off
        ``slack`` alone passes, and its derivation finds every group at
        least as hard as it needs; not kept
+   * - 15
+     - Run 14 with a hold repair on the routed partition
+     - setup +14.6 ps, hold +12.0 ps after the hold repair; SIGNOFF PASS
+     - setup +9.6 ps, hold +11.6 ps after the hold repair; SIGNOFF PASS;
+       insertion 569.2 ps; its derivation finds every group at least as
+       hard as it needs
 
 Run 0: the inner columns
 ------------------------
@@ -801,6 +809,91 @@ database (the ECO stage); the partition has none, so run 14 was not kept.
 A partition hold repair on the routed database, run on both the
 derivative's partition and its views, is the next change to try with
 these budgets.
+
+Run 15: a hold repair on the routed partition
+---------------------------------------------
+
+Run 15 keeps run 14's constraints (the sweep inputs' setup at 563 ps) and
+runs the hold repair stage of the top on the routed partition as well
+(``RF64_ECO_LEVELS`` in rf64/rf64.mk), with the partition's views written
+after it. The stage's extra hold uncertainty on flops that capture an
+input port, 25 ps at the top, where the strip's flops take the clock
+before the mean arrival that the top's budgets count from, is now a
+setting of each level, and the partition takes none: its flops sit at
+that mean. The partition's stages up to the final one were taken from run
+14's build, whose stamps match the files of commit 2bb1b42, so make did
+not redo them; the repair, the views and the whole top ran in the working
+build at ``THREADS=4``.
+
+The repair on the partition, from the stage's summary (the flow
+constraints, margin 12 ps at FF):
+
+::
+
+    before setup_slow_wns_ps 18.4
+    before hold_fast_wns_ps -9.1
+    before hold_fast_under_margin 175
+    after setup_slow_wns_ps 14.6
+    after hold_fast_wns_ps 12.0
+    after hold_fast_under_margin 0
+    router violations 0
+
+It added 184 buffers (182 BUFx2, 2 BUFx4) and resized 3, and rerouted
+371 nets. The top's repair took its FF hold from -27.0 to +11.6 ps and
+its slow setup from 45.0 to 9.6 ps in the flow's timing.
+
+Both levels signed off with ``--record`` on the files of commit 2bb1b42:
+
+::
+
+    SIGNOFF PASS flim_partition_rf64: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS flim_top_rf64: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The top's first sign-off run started while the partition's was running,
+and its ``power``, ``ir`` and ``levels`` checks stopped with an error,
+since the partition's run had emptied the folder that they read; run again
+after the partition's had finished, it passed. The partition's setup at
+SS is +18.8 ps (``evt_data[5]`` into ``g_lane[0].u_slice.skid_bank[5]``),
+its hold +11.2 ps at FF, its mutants 30 of 30 and 20 of 20, its IR drop
+0.18%, its power 57.0 mW. The top's setup at SS is +18.1 ps
+(``axis_tready`` into ``u_out_buffer.axis_tdata[2]``), its hold +11.4 ps
+at FF, its IR drop 1.56%, its mutants 28 of 30 and 19 of 20 with the
+three listed survivors, its power 469.3 mW. The port budget check passes
+on both constraint files:
+
+::
+
+    pass lanes setup: -max 524 holds 497 derived from rf64 (u_part7/evt_valid[0])
+    pass lanes hold: -min -60 holds -25 derived from rf64 (u_part4/evt_data[46])
+    pass ready setup: -max 540 holds 435 derived from rf64 (u_part2/evt_ready[2])
+    pass ready hold: -min -10 holds 2 derived from rf64 (u_part6/evt_ready[0])
+    pass sweep setup: -max 563 holds 488 derived from rf64 (u_part7/swp_valid)
+    pass sweep hold: -min -15 holds 24 derived from rf64 (u_part4/swp_addr[8])
+    pass return setup: -max 640 holds 542 derived from rf64 (u_part0/swp_rdata[19])
+    pass return hold: -min -66 holds -35 derived from rf64 (u_part2/init_done)
+    pass reset setup: -max 370 holds 299 derived from rf64 (u_part0/core_rst_n)
+    pass reset hold: -min -10 holds 26 derived from rf64 (u_part5/core_rst_n)
+    PASS port budgets
+
+``make check-port-budget-rf64-case`` still fails its case as it must.
+``make checks-rf64``:
+
+::
+
+    flat timing PASS over 4 corner and mode sessions: worst setup 29.4 ps, worst hold 12.0 ps, worst lane-input hold 52.0 ps
+    core clock PASS at SS: insertion 569 ps (limit 595), skew across partitions 14 ps between mean arrivals (limit 100)
+
+The latest register is the strip's (569.2 ps; strip mean 561.8 ps,
+partitions' means 538.2 to 552.7 ps); at FF the insertion is 371.0 ps
+with 12.3 ps of skew. SLVT is 0.72% of 214,372 cells (0.13% in the
+partition, 5.21% in the top's own cells), every chain shifts, and the
+control outputs are known after reset. ``make check-targets-rf64`` (10 of
+10 and 11 of 11) and its case, ``equivalence-final-rf64`` (both levels equivalent),
+``handoff-rf64``, ``bench-rf64`` (12 of 12), ``bench-rf64-mutants``
+(every mutant caught), ``lockstep-rf64`` (12 of 12) and its case passed.
+The spare maps were written again from these layouts (``make
+rf64-generated``), after which ``make check-rf64-generated`` passed; the
+pin orders did not change.
 
 Landing tests
 -------------

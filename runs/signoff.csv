@@ -56,18 +56,18 @@ flim_partition_rf64,bench_merges,64
 flim_partition_rf64,bench_pinned_events_per_cycle,3.9377
 flim_partition_rf64,bench_random_valid_pixels,253
 flim_partition_rf64,bench_readout_cycles,8192
-flim_partition_rf64,cell_area_um2,3082.14
+flim_partition_rf64,cell_area_um2,3127.8
 flim_partition_rf64,core_area_um2,12422.2
 flim_partition_rf64,die_area_um2,12933
 flim_partition_rf64,excepted_endpoints,0
 flim_partition_rf64,exceptions,2
-flim_partition_rf64,hold_slack_ns,0.007974
+flim_partition_rf64,hold_slack_ns,0.011221
 flim_partition_rf64,period_ns,0.961538
-flim_partition_rf64,power_mw,57.1331
-flim_partition_rf64,setup_slack_ns,0.021798
-flim_partition_rf64,synth_cells,17894
+flim_partition_rf64,power_mw,57.0346
+flim_partition_rf64,setup_slack_ns,0.018841
+flim_partition_rf64,synth_cells,17953
 flim_partition_rf64,timed_endpoints,18018
-flim_partition_rf64,wire_length_um,161427
+flim_partition_rf64,wire_length_um,160080
 flim_top,bench_events_per_cycle,32
 flim_top,bench_pinned_events_per_cycle,3.9377
 flim_top,bench_readout_cycles,8192
@@ -147,16 +147,16 @@ flim_top_rf64,bench_merges,64
 flim_top_rf64,bench_pinned_events_per_cycle,3.9377
 flim_top_rf64,bench_random_valid_pixels,253
 flim_top_rf64,bench_readout_cycles,8192
-flim_top_rf64,cell_area_um2,3724.72
+flim_top_rf64,cell_area_um2,3699.84
 flim_top_rf64,core_area_um2,130658
 flim_top_rf64,die_area_um2,132637
 flim_top_rf64,excepted_endpoints,1071
 flim_top_rf64,exceptions,13
-flim_top_rf64,hold_slack_ns,0.01127
+flim_top_rf64,hold_slack_ns,0.011387
 flim_top_rf64,max_delays_ns,13.7231
 flim_top_rf64,period_ns,0.961538
-flim_top_rf64,power_mw,470.191
-flim_top_rf64,setup_slack_ns,0.015227
-flim_top_rf64,synth_cells,17696
-flim_top_rf64,timed_endpoints,28500
-flim_top_rf64,wire_length_um,253551
+flim_top_rf64,power_mw,469.347
+flim_top_rf64,setup_slack_ns,0.018067
+flim_top_rf64,synth_cells,17741
+flim_top_rf64,timed_endpoints,28506
+flim_top_rf64,wire_length_um,248366

@@ -75,20 +75,19 @@ benches' new case), and `flim_partition` and `flim_partition_revb` again at
 the `evt_ready` hold budget of -8 ps that the new dual-edge top derives, and
 `flim_partition_fast` at the lane budget of 516 ps that the grade's new top
 derives. The own checks passed on every new layout but one, the
-derivative's port budget check, which stands in signoff/pending. The
-figures are in the table "After the status crossing repair" below. No
-release run has been made of these layouts yet. Since then, five more
-layouts of the derivative tried to close its port budget check and none
-was kept, and the status mutant that every repaired top leaves stands as
-a listed miss with a case of its own (both under Open, below). The
-thirteenth layout of the derivative, from the files of commit 62d007f,
-takes the port bands' clock from the strip's detour before its end, which
-brings the top's insertion to 570.2 ps against the 595 ps cap. Both of its
+derivative's port budget check. The figures are in the table "After the
+status crossing repair" below. No release run has been made of these
+layouts yet. The status mutant that every repaired top leaves stands as a
+listed miss with a case of its own (under Open, below). The derivative
+was laid out eight more times to close its port budget check. Its
+fifteenth layout, from the files of commit 2bb1b42, takes the port bands'
+clock from the strip's detour before its end (top insertion 569.2 ps
+against the 595 ps cap), holds the sweep inputs' setup at 563 ps, and
+repairs hold on the routed partition as on the routed top. Both of its
 levels gave SIGNOFF PASS with `--record` in the working build, and every
-own check of the derivative passed on it but the port budget check, which
-now fails on the sweep inputs' setup in place of the two groups before
-(table "The derivative's thirteenth layout" below). The committed files
-now build this layout.
+own check of the derivative passed on it, the port budget check included
+(table "The derivative's fifteenth layout" below). signoff/pending is
+empty. The committed files build this layout.
 
 Release 3.0 (commit 3c7848a) added the dual-edge top and the port budgets of
 the shared partition derived from the three tops that place it.
@@ -186,11 +185,12 @@ Closed:
   the harder of the two figures (specification, section Port budgets of
   the register-file derivative).
 * The derivative's partition budgets: each group takes the hardest
-  figure that any of its tops derived, with 2 ps of margin, and the sweep
-  inputs and `evt_ready` hold 11 and 10 ps beyond that. The derivation
-  from the seventh top finds every group at least as hard as it needs
-  (the return outputs' hold by 1 ps), so `make check-port-budget-rf64`
-  passes on both constraint files.
+  figure that any of its tops derived, with 8 ps of margin on the lane
+  inputs' setup, 10 to 20 ps on the other setups and 4 to 10 ps on the
+  holds. The derivation from the fifteenth layout's top finds every group
+  at least as hard as it needs, so `make check-port-budget-rf64` passes on
+  both constraint files (run record Layout of the register-file
+  derivative, section Run 15).
 * The derivative's inverted write clock, a mutant that no port shows: the
   register-file model fails a run when an enabled clock edge lies off the
   core period's grid, and both `make bench-rf64-mutants` and sign-off's
@@ -207,8 +207,8 @@ Closed:
   taken less than a core period after it changed, passes, and the same
   without the repair fails on both (`make bench-revb-status-case`). B's
   routed top is proved equal to the patched RTL, and B's, the dual's, the
-  grade's and the derivative's own checks pass on the new layouts, all but
-  the derivative's port budget check (below).
+  grade's and the derivative's own checks pass on the new layouts, the
+  derivative's on its fifteenth.
 
 Open:
 
@@ -235,28 +235,6 @@ Open:
   own flops is of scheme `other`, taken on its reason and printed as not
   verified: naming the pin in the synchronizer's entry makes the sign-off
   command take it as asynchronous at every flop it reaches.
-* `make check-port-budget-rf64` fails on the derivative's thirteenth
-  layout: its top derives the sweep inputs' setup at 553 ps, harder than
-  the partition's 536 ps, though the partition alone keeps +23.9 ps of
-  setup slack on those inputs at 553 ps. The return outputs' hold and the
-  reset's setup now pass (derived -38 and 344 ps against -66 and 370). The
-  group needs a harder constraint and a new partition layout, whose top
-  derives every group again. A trial at 563 ps (run 14, not kept) passed
-  the check, but its partition missed hold at FF by 9.9 ps on two lane
-  inputs, and the partition has no hold repair on its routed database. It
-  stands in signoff/pending. Before, on the
-  derivative's top laid out with the status crossing repair, the check
-  derived the return outputs' hold at
-  -32 ps and the reset's setup at 350 ps, harder than the partition's -26
-  and 326 ps. By the derivation's estimate the partition alone meets both
-  (+24.8 and +407.5 ps), but the check holds the flow constraints too. Five
-  new layouts (runs 8 to 12) did not close it. With 2 ps of margin each new
-  top found other groups kinder than it needed, by up to 46 ps. Run 11,
-  with every group 4 to 20 ps beyond the hardest figure so far, passed the
-  check and sign-off of both levels, but its top's clock insertion came to
-  600.2 ps against the 595 ps cap, and run 12, with run 7's outline, to
-  612.7 ps at the other end of the tree (run record Layout of the
-  register-file derivative, sections Runs 8 to 12 and Run 13).
 * The grade partition's setup at SS is +4.9 ps at its lane budget as
   derived from the grade's top laid out with the status crossing repair
   (516 ps), under the grade's +10 ps aim; in the release, at 497 ps, it was
@@ -298,17 +276,17 @@ Open:
 * The derivative's outline is not yet a sign-off goal: its locked limits
   hold no outline, and the project's configurations of the two levels do
   not add one. `make check-targets-rf64` holds the outline instead.
-* The derivative's insertion delay is 570.2 ps at SS against the 595 ps
-  cap (skew 11.0 ps) in its thirteenth layout, whose port band spares take
-  the clock after the detour's second hop; a metal change that launches a
-  lane path from one of them must check its hold into the partition. It
-  was 593.7 ps (skew 13.5 ps) in the release, 1.3 ps of margin, and 591.8 ps (skew
-  6.4 ps) in its top laid out with the status crossing repair: the latest register is in the
+* The derivative's insertion delay is 569.2 ps at SS against the 595 ps
+  cap (skew 14.5 ps) in its fifteenth layout, 25.8 ps of margin. Its top's
+  trunk feeds the port bands' tree from the strip detour's second hop, so
+  the band spare flops take the clock about 35 ps before the strip's
+  registers: a metal change that launches a lane path from one of them
+  must check its hold into the partition. The latest register is in the
   strip, at the end of its detour, and the partitions' own tree is about
-  30 ps longer than revision A's. The plan's estimate was 573 ps. No
-  trunk change was tried. Two later layouts that were not kept (runs 11
-  and 12) came out at 600.2 and 612.7 ps, over the cap, at partitions 4
-  and 5 and at a port band's spare flops.
+  30 ps longer than revision A's. The plan's estimate was 573 ps. The
+  release's layout had 593.7 ps (1.3 ps of margin), and two layouts that
+  were not kept (runs 11 and 12) came out over the cap, at 600.2 and
+  612.7 ps.
 * The derivative's clock tree was judged before routing by the flow's own
   timing after the tree (partition clock pins about 325 ps at SS, as in
   revision A, and the partition's own tree 29 ps longer), not by
@@ -514,25 +492,25 @@ top derives, 516 ps: setup at SS +4.9 ps, from `evt_valid[0]` into
 signed off again at `evt_ready`'s hold budget of -8 ps, which the new
 dual-edge top derives; their figures are those of the tables above.
 
-### The derivative's thirteenth layout
+### The derivative's fifteenth layout
 
 Both levels of the register-file derivative laid out again from the files
-of commit 62d007f, signed off with `--record` in the working build at
+of commit 2bb1b42, signed off with `--record` in the working build at
 `THREADS=4`, with the own checks on that layout (run record Layout of the
-register-file derivative, section Run 13). The outline and pins are those
+register-file derivative, section Run 15). The outline and pins are those
 of the seventh layout.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS | 0.961538 ns | +21.8 ps, `evt_valid[2]` into `g_lane[2].u_slice.skid_entry[2]` | +15.2 ps, `axis_tready` into `u_gather.credits[5]` | sign-off `slack` |
-| Hold, worst corner | 0 ps | +8.0 ps | +11.3 ps | sign-off `slack` |
+| Core clock, setup at SS | 0.961538 ns | +18.8 ps, `evt_data[5]` into `g_lane[0].u_slice.skid_bank[5]` | +18.1 ps, `axis_tready` into `u_out_buffer.axis_tdata[2]` | sign-off `slack` |
+| Hold, worst corner | 0 ps | +11.2 ps at FF | +11.4 ps at FF | sign-off `slack` |
 | Static IR drop | 0.6% and 2.4% | 0.18% | 1.56% | sign-off `ir` |
 | Mutants, all / control | 85% / 70% | 30 of 30, 20 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
-| Power, bench workload at TT | n/a | 57.1 mW | 470.2 mW | sign-off `power` |
-| Port budgets (setup / hold, ps) | as specified | lanes 524 / -60, `evt_ready` 540 / -10, sweep 536 / -15, return 640 / -66, reset 370 / -10 | derived: lanes 501 / -27, `evt_ready` 468 / 4, sweep 553 / 22, return 583 / -38, reset 344 / 23; the sweep setup fails | `make check-port-budget-rf64` |
-| Core insertion delay, skew | 595 ps, 100 ps | n/a | 570.2 ps and 11.0 ps at SS, 367.2 ps and 9.0 ps at FF | `make checks-rf64` |
-| Flat timing across the hierarchy | 0 ps | n/a | setup +34.0 ps, hold +8.4 ps, lane-input hold +53.8 ps | `make checks-rf64` |
-| SLVT share, all levels | 25% | 2.55% | 4.88% in the top's own cells, 2.82% over 210,297 cells | `make checks-rf64` |
+| Power, bench workload at TT | n/a | 57.0 mW | 469.3 mW | sign-off `power` |
+| Port budgets (setup / hold, ps) | as specified | lanes 524 / -60, `evt_ready` 540 / -10, sweep 563 / -15, return 640 / -66, reset 370 / -10 | derived: lanes 497 / -25, `evt_ready` 435 / 2, sweep 488 / 24, return 542 / -35, reset 299 / 26; every group passes | `make check-port-budget-rf64` |
+| Core insertion delay, skew | 595 ps, 100 ps | n/a | 569.2 ps and 14.5 ps at SS, 371.0 ps and 12.3 ps at FF | `make checks-rf64` |
+| Flat timing across the hierarchy | 0 ps | n/a | setup +29.4 ps, hold +12.0 ps, lane-input hold +52.0 ps | `make checks-rf64` |
+| SLVT share, all levels | 25% | 0.13% | 5.21% in the top's own cells, 0.72% over 214,372 cells | `make checks-rf64` |
 
 ## Building and testing
 
