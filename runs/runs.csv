@@ -76,3 +76,4 @@ rf64-run13,sign-off PASS --record,0.0152,0.000,0.0113,0,0,,,62d007f,run 12 with 
 rf64-run14,sign-off slack only,0.0131,0.000,-0.0099,0,,,,b089f8a,run 13 with sweep setup 563 ps (working-tree constraints on b089f8a) in a separate build; wns is the top's and hold the partition's, from sign-off slack alone; port budget check passes (sweep derived 490); partition hold at FF -9.9 ps on evt_data[1] into lane 0's skid register; not kept
 ci-b089f8a,landing tests,,,,,,,,b089f8a,clean clone .ci/run with empty HOME: 25 passed 0 failed in 838 s beside a trial layout of the derivative and a second landing run
 rf64-run15,sign-off PASS --record,0.0181,0.000,0.0112,0,0,,,2bb1b42,run 14 with a hold repair on the routed partition (184 buffers); partition +18.8/+11.2 ps and top +18.1/+11.4 ps; flat timing +29.4/+12.0 ps; insertion 569.2 ps; port budget check passes (sweep derived 488)
+ci-84f33cf,landing tests,,,,,,,,84f33cf,clean clone .ci/run with empty HOME: 25 passed 0 failed in 1067 s beside a release run's layouts and sign-off

@@ -271,8 +271,9 @@ Open:
   of revision B's top constraints added (a few seconds), 25 passed in
   1,062 s from a clean clone of 1b148b4, beside two own-check runs, in
   846 s from a clean clone of 1cfd6fd, in 874 s from a clean clone of
-  65c49b9, beside the derivative's own checks, and in 838 s from a clean
-  clone of b089f8a, beside a trial layout of the derivative.
+  65c49b9, beside the derivative's own checks, in 838 s from a clean
+  clone of b089f8a, beside a trial layout of the derivative, and in
+  1,067 s from a clean clone of 84f33cf, beside a release run.
 * The derivative's outline is not yet a sign-off goal: its locked limits
   hold no outline, and the project's configurations of the two levels do
   not add one. `make check-targets-rf64` holds the outline instead.
@@ -524,7 +525,7 @@ verdict `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing tests that `.ci/run` calls: design, bench, coverage and mutant checks of the partition and the top's bench, the partition's flow through global placement with its placed checks and equivalence with the RTL, early sign-off of both levels, the floorplan and scan target checks, the reference model's tests, and for the 1.12 GHz grade the partition through placement with its placed checks and equivalence, the early sign-off of both levels and the path-class report's case, and the queue reach proof with its case, for the dual-edge top its early sign-off on its placed database and its floorplan and scan target check with its case, and for the register-file derivative its partition's early sign-off and floorplan check with its cases, and the check that revision B's top constraints are as generated (25 steps; 838 s from a clean clone of b089f8a with empty HOME, beside a trial layout of the derivative and for its last minutes a second landing run; each step prints its time) |
+| `make test` | the landing tests that `.ci/run` calls: design, bench, coverage and mutant checks of the partition and the top's bench, the partition's flow through global placement with its placed checks and equivalence with the RTL, early sign-off of both levels, the floorplan and scan target checks, the reference model's tests, and for the 1.12 GHz grade the partition through placement with its placed checks and equivalence, the early sign-off of both levels and the path-class report's case, and the queue reach proof with its case, for the dual-edge top its early sign-off on its placed database and its floorplan and scan target check with its case, and for the register-file derivative its partition's early sign-off and floorplan check with its cases, and the check that revision B's top constraints are as generated (25 steps; 1,067 s from a clean clone of 84f33cf with empty HOME, beside a release run's layouts and sign-off; each step prints its time) |
 | `make all` | every result from committed files: every level of both revisions, the dual-edge top and the register-file derivative to GDS, the pictures and the hand-off views |
 | `make signoff` | both levels of revisions A and B, the dual-edge top and both levels of the 1.12 GHz grade and of the register-file derivative through the sign-off command, one at a time, and the project's own checks on every revision (flat timing, clock insertion and skew, SLVT share, scan shift, reset of control outputs, equivalence of the final netlists, revision B's routing, base-layer, proof and bench checks, the dual's floorplan and scan targets, tables and hand-off views, and the grade's floorplan and scan targets, tables, stream-stage case, lockstep with revision B, push-during-pop cases and lane budget check, each with its case), then the shared partition's port budget check against the three tops that place it, with its case, and every own check of the register-file derivative; `SIGNOFF_FLAGS=--release` makes it the release run |
 | `make layout-fast`, `make signoff-fast`, `make checks-fast-all`, `make classes-fast` | the grade's layout to GDS; its sign-off followed by its own checks; its own checks alone; the worst slack of each path class at placement and on the routed levels |
