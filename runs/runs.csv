@@ -77,3 +77,4 @@ rf64-run14,sign-off slack only,0.0131,0.000,-0.0099,0,,,,b089f8a,run 13 with swe
 ci-b089f8a,landing tests,,,,,,,,b089f8a,clean clone .ci/run with empty HOME: 25 passed 0 failed in 838 s beside a trial layout of the derivative and a second landing run
 rf64-run15,sign-off PASS --record,0.0181,0.000,0.0112,0,0,,,2bb1b42,run 14 with a hold repair on the routed partition (184 buffers); partition +18.8/+11.2 ps and top +18.1/+11.4 ps; flat timing +29.4/+12.0 ps; insertion 569.2 ps; port budget check passes (sweep derived 488)
 ci-84f33cf,landing tests,,,,,,,,84f33cf,clean clone .ci/run with empty HOME: 25 passed 0 failed in 1067 s beside a release run's layouts and sign-off
+release-4.1,release,,,,,,,,84f33cf,make -j4 signoff --release from a clean clone: nine SIGNOFF PASS and every own check; exit 0 after 12491 s; lock not applicable on the first five configurations (clone outside the locked targets' place) and passed by lock-only runs afterwards

@@ -39,7 +39,19 @@ tools behind each step.
 
 ## Status
 
-Release 4.0 is commit 9b5146b. One `make signoff SIGNOFF_FLAGS=--release`
+Release 4.1 is commit 84f33cf. One `make -j4 signoff
+SIGNOFF_FLAGS=--release THREADS=4` from a clean clone of that commit
+rebuilt every configuration from committed files and gave SIGNOFF PASS with
+`--release` on all nine, and the project's own checks passed on every
+revision, in 12,491 s (run record Release 4.1). signoff/pending was empty.
+Sign-off's lock check did not apply to the first five configurations,
+since the clone lay where sign-off found no locked targets; the last four
+passed it, and a lock-only run from the same clone afterwards passed for
+the first five (run record Release 4.1, section The lock check). Release
+4.1 holds the layouts of the status crossing repair and the derivative's
+fifteenth layout, described below.
+
+Release 4.0 was commit 9b5146b. One `make signoff SIGNOFF_FLAGS=--release`
 from a clean clone of that commit rebuilt revisions A and B, the dual-edge
 top, the 1.12 GHz grade and the register-file derivative from committed
 files and gave SIGNOFF PASS with `--release` on all nine configurations
@@ -76,8 +88,7 @@ the `evt_ready` hold budget of -8 ps that the new dual-edge top derives, and
 `flim_partition_fast` at the lane budget of 516 ps that the grade's new top
 derives. The own checks passed on every new layout but one, the
 derivative's port budget check. The figures are in the table "After the
-status crossing repair" below. No release run has been made of these
-layouts yet. The status mutant that every repaired top leaves stands as a
+status crossing repair" below. The status mutant that every repaired top leaves stands as a
 listed miss with a case of its own (under Open, below). The derivative
 was laid out eight more times to close its port budget check. Its
 fifteenth layout, from the files of commit 2bb1b42, takes the port bands'
@@ -87,7 +98,7 @@ repairs hold on the routed partition as on the routed top. Both of its
 levels gave SIGNOFF PASS with `--record` in the working build, and every
 own check of the derivative passed on it, the port budget check included
 (table "The derivative's fifteenth layout" below). signoff/pending is
-empty. The committed files build this layout.
+empty. The committed files build this layout, and release 4.1 holds it.
 
 Release 3.0 (commit 3c7848a) added the dual-edge top and the port budgets of
 the shared partition derived from the three tops that place it.
@@ -216,8 +227,10 @@ Open:
   status registers keep the values from before it, and a core reset that
   starts while the register file is taking a snapshot can tear it
   (integration notes, section Revisions).
-* No release run has been made of the layouts with the status crossing
-  repair; their sign-off and own checks ran in the working build.
+* Release 4.1's own sign-off runs of the first five configurations did
+  not compare their limits with the locked targets (lock not applicable:
+  the release clone lay where sign-off finds none). Lock-only runs from
+  the same clone passed afterwards, but they are partial runs.
 * The repaired tops' mutant check leaves a second survivor in every top
   (28 of 30, control 20 of 20; the derivative 19 of 20): the status
   transmitter's snapshot loaded at every edge but its load edge. It is a
